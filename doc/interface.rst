@@ -732,9 +732,8 @@ stall. Writing COMMIT with bit 0 set:
 - sets COMMIT if COMMIT is clear and CTX_LENGTH is at least L_MIN = 68;
 - otherwise leaves COMMIT as it was and sets ERR_COMMIT.
 
-L_MIN covers the largest swap delay (63), the distribution stages (P = 3) and
-the cycle that clears COMMIT, so that a context can never end before every tile
-has applied all of its groups.
+COMMIT clears at the end of the (P + 64)-th step after the swap step (see
+below), and a context must not end before that, so L_MIN = P + 65 = 68.
 
 The sequencer's output registers carry stall and swap (stage 0). A cycle with
 stage-0 stall low is a step of the array, P cycles later at every tile and
@@ -842,14 +841,19 @@ loader, the adapters and their FIFOs, and the core side of the register port.
 It is distributed to the tiles through the stall stages, so every tile is reset
 in the same cycle.
 
-- Every tready and tvalid is low from the second rising edge of core_clk after
-  core_rst_n falls until the core domain has left reset, and no beat is taken
-  or given in that time. A beat may still transfer at the first edge.
-- csr_ack is not raised from the fourth rising edge of cfg_clk after
-  core_rst_n falls until the core domain has left reset. A request that the
-  core reset meets before its acknowledge is not acknowledged; it is carried
-  out after the reset, if the requester still holds it. Its effect, if the core
-  had already acted on it, is cleared by the reset.
+- The core domain is in reset from the second rising edge of core_clk after
+  core_rst_n falls. Every tready and tvalid is low in each cycle from that edge
+  until the core domain has left reset, so no beat transfers at the third edge
+  or later. A beat can transfer at the first two edges, and is then cleared
+  with its FIFO.
+- csr_ack is low in each cfg_clk cycle that begins at or after the fourth
+  rising edge of cfg_clk after core_rst_n falls, until the core domain has left
+  reset. A request that the core reset meets before its acknowledge is not
+  acknowledged; it is carried out after the reset, if the requester still holds
+  it. Its effect, if the core had already acted on it, is cleared by the reset.
+- Each edge count above is one edge later when the first sample of a
+  synchronizer is lost to metastability. Simulation has no metastability, so a
+  testbench sees the counts as written.
 - The minimum length of core_rst_n low is 8 cycles of core_clk and 4 cycles of
   cfg_clk, whichever is longer: two cycles to pass each synchronizer, P to
   reach the tiles, and two cfg_clk cycles for the register port to see the
@@ -865,8 +869,9 @@ Register port reset
 cfg_rst_n resets the cfg side of the register port alone; the array keeps
 running.
 
-- csr_ack is low from the third rising edge of cfg_clk after cfg_rst_n falls
-  until the reset ends.
+- The cfg side is in reset from the second rising edge of cfg_clk after
+  cfg_rst_n falls, and csr_ack is low in each cycle from that edge until the
+  reset ends.
 - A request that the reset meets may or may not have been carried out in the
   core domain; either outcome is allowed, and it is not acknowledged. After the
   reset the cfg side takes no request until the core's acknowledge flag is low,
@@ -909,6 +914,6 @@ Collisions and ordering
      - not acknowledged during the reset; carried out after it if still held
    * - a register request that a cfg reset meets
      - not acknowledged; carried out or not, either is allowed
-   * - a stream beat at the edge where the core reset is seen
-     - see Core reset: a beat at the first edge after core_rst_n falls may
-       transfer; none after it
+   * - a stream beat in the cycles after core_rst_n falls
+     - a beat can transfer at the first two edges and is cleared with its FIFO;
+       none transfers later until the core domain leaves reset
