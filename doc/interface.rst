@@ -635,8 +635,9 @@ Register port
 
 A requester raises csr_req with csr_we, csr_addr and csr_wdata and holds all
 four until the rising edge of cfg_clk at which csr_ack is high; that edge
-completes the transfer. csr_ack is high for exactly one cycle per transfer, and
-csr_rdata carries the read data in that cycle (0 for a write). In the cycle
+completes the transfer. csr_ack is high for exactly one cycle per transfer.
+csr_rdata carries the read data (0 for a write) from that cycle until the next
+acknowledge, and is 0 after a cfg reset. In the cycle
 after csr_ack the requester either lowers csr_req or presents the next request.
 The port takes no new request for at least two cfg_clk cycles after an
 acknowledge, so a request still held in the cycle after csr_ack is not taken
@@ -751,7 +752,8 @@ commit reaches its tile before the swap.
 Stage-0 stall is high in the next cycle when any of these holds in this cycle:
 the core domain is in reset; HALT is set; an enabled inbound lane reports that
 it cannot deliver; an enabled outbound stream reports that it cannot accept;
-the active context has ended and COMMIT is clear. A swap is sent only in a step.
+the active context has ended and COMMIT is clear. A disabled lane or stream
+always reports that it can go on. A swap is sent only in a step.
 The stall is high during the core reset and until the reset has passed every
 distribution stage, so every tile and adapter starts stalled.
 
@@ -788,8 +790,13 @@ adapter, and the step in which the count was read.
 
 After it delivers the last word of a beat with tlast, the lane is *drained*:
 it delivers bubbles, and still accepts beats while the FIFO has room, until the
-adapter sees the next swap step. Words of a packet that follows a tlast are
-therefore delivered in the next context.
+adapter sees the next swap step. In that swap step the lane delivers from its
+FIFO again, so the first word of the next packet belongs to the new context. A
+tlast word delivered in a swap step leaves the lane drained until the following
+swap.
+
+A disabled lane delivers bubbles and holds tready low, and keeps its FIFO
+contents and its place within the oldest beat.
 
 Outbound adapters
 ~~~~~~~~~~~~~~~~~
@@ -815,13 +822,21 @@ lane a first, are packed into the next free words of the beat being built,
 lowest word first. A full beat enters a FIFO of D_OUT = 8 beats. tvalid is high
 when the FIFO holds a beat and the core domain is not in reset.
 
-With OUTk_WORDS = C > 0, the C-th word of each packet closes its beat: the
-beat's unused words are 0, tlast is 1, and the next word starts a new packet and
-beat. With C = 0, tlast is always 0. A disabled stream drops its words.
+With OUTk_WORDS = C of 4 or more, the C-th word of each packet closes its
+beat: the beat's unused words are 0, tlast is 1, and the next word starts a new
+packet and beat. A packet whose count has reached OUTk_WORDS closes at its next
+word, so lowering OUTk_WORDS in mid-packet closes the packet. C of 1 to 3 acts as 4, because packets shorter than a beat
+would close a padded beat for every word. With C = 0, tlast is always 0. A
+disabled stream drops new words, keeps its partly built beat and packet count,
+and goes on offering the beats in its FIFO.
 
-The stream reports that it can accept when it is disabled or has room for at
-least W_OUT = 2 (P + 3) + 4 = 16 more words, counting the beat being built.
-W_OUT covers two words a step over the loop of W_IN, plus one partly built beat.
+The stream reports that it can accept when it is disabled or at least
+W_OUT = 6 of its D_OUT beats are free. Over the loop of W_IN (six steps) at most
+twelve words arrive, and with packets of four words or more they close at most
+six beats, counting the beat already being built.
+
+The adapters register the CTRL enables and OUTk_WORDS at their edge, so a
+register write reaches them one cycle after the register changes.
 
 Clocks and resets
 -----------------

@@ -193,7 +193,7 @@ Three stages split the route where it branches. The longest hop is the one
 from the hub to the bank of the north group, about 280 um up the channel west
 of the notch with a single load. Every bank is within about 100 um of its
 tiles' control pins and 160 um of its adapters. Each stage costs one more word
-in W_IN, two in W_OUT and one more step in L_MIN, and nothing in throughput,
+in W_IN, up to two words of room in W_OUT and one more step in L_MIN, and nothing in throughput,
 so the extra stages are cheap.
 
 .. list-table::
@@ -260,11 +260,14 @@ fill a free slot, with four it has six. We take ``D_IN = 4`` beats.
 
 An outbound stream takes words from two links, each up to one word a step.
 Over the same six-step loop up to 12 words can arrive after the count was
-read, and room is counted in whole beats, because a packet end can close a
-beat early. Hence ``W_OUT = 2 (P + 3) + 4 = 16`` words. With ``D_OUT = 8``
-beats (32 words) the FIFO holds four beats before the report drops. At the
-workload's one word a step per stream, the downstream side can then pause for
-about 16 cycles before the array stalls.
+read. Room is counted in whole beats, because a packet end closes a beat early
+and its padding takes FIFO space. With packets of at least four words
+(OUTk_WORDS of 1 to 3 act as 4), 12 words and the three that a partly built
+beat can already hold close at most six beats, the worst case being five-word
+packets. Hence ``W_OUT = 6`` free beats. With ``D_OUT = 8`` beats the FIFO can
+hold two beats before the report drops. At the workload's one word a step per
+stream a beat leaves every four cycles, so the report stays high while the
+downstream side takes one beat in four cycles or faster.
 
 Context length
 --------------
