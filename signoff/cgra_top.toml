@@ -1,0 +1,28 @@
+include = "signoff/cgra_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/cgra_top/1_synth.v"
+odb = "build/cgra_top/6_final.odb"
+gds = "build/cgra_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cgra_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cgra_top.shift.sdc"]
+
+[[macro]]
+name = "cgra_tile"
+lef = "build/cgra_tile/abstract/cgra_tile.lef"
+gds = "build/cgra_tile/6_final.gds"
+lib = { slow = "build/cgra_tile/abstract/cgra_tile_SS.lib", typical = "build/cgra_tile/abstract/cgra_tile_TT.lib", fast = "build/cgra_tile/abstract/cgra_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
