@@ -19,7 +19,7 @@ sdc = ["constraints/cgra_top.shift.sdc"]
 name = "cgra_tile"
 lef = "build/cgra_tile/abstract/cgra_tile.lef"
 gds = "build/cgra_tile/6_final.gds"
-lib = { slow = "build/cgra_tile/abstract/cgra_tile_SS.lib", typical = "build/cgra_tile/abstract/cgra_tile_TT.lib", fast = "build/cgra_tile/abstract/cgra_tile_FF.lib" }
+lib = { slow = "build/cgra_tile/abstract/cgra_tile_ss.lib", typical = "build/cgra_tile/abstract/cgra_tile_tt.lib", fast = "build/cgra_tile/abstract/cgra_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
