@@ -1,6 +1,6 @@
 // Behavioral reference model of cgra_top, with re-steer and MAC pair counts for the testbench.
 module cgra_model #(
-  parameter int RF_DEPTH = 16
+  parameter int RF_DEPTH = 24
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

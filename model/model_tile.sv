@@ -1,6 +1,6 @@
 // Behavioral reference model of one array tile.
 module model_tile #(
-  parameter int RF_DEPTH = 16
+  parameter int RF_DEPTH = 24
 ) (
   input  logic             core_clk,
   input  logic             rst_n,

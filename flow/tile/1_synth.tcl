@@ -2,7 +2,6 @@ yosys -import
 source flow/common/platform.tcl
 
 set result_dir $::env(RESULT_DIR)
-set depth $::env(RF_DEPTH)
 set delay_target $::env(SYNTH_DELAY_PS)
 set libs [liberty_files ss $synth_vts]
 
@@ -20,7 +19,7 @@ foreach pattern $dont_use_synth {
 foreach lib $libs {
   read_liberty -lib -overwrite $lib
 }
-read_slang -D SYNTHESIS --keep-hierarchy --top cgra_tile -G RF_DEPTH=$depth {*}$::env(TILE_RTL)
+read_slang --keep-hierarchy --top cgra_tile {*}$::env(TILE_RTL)
 hierarchy -check -top cgra_tile
 
 # HIERARCHY

@@ -6,14 +6,13 @@ TILE_FUNC_SDC  := constraints/cgra_tile.func.sdc
 TILE_SHIFT_SDC := constraints/cgra_tile.shift.sdc
 SIGNOFF_SDC    := /opt/signoff/sdc.tcl
 
-RF_DEPTH       ?= 16
 SYNTH_DELAY_PS ?= 850
 TILE_RTL       ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 STAGE_TIMEOUT  ?= 3600
 
 TILE_ENV := RESULT_DIR=$(TILE_DIR) TILE_SETTINGS=$(TILE_SETTINGS) \
   FUNC_SDC=$(TILE_FUNC_SDC) SHIFT_SDC=$(TILE_SHIFT_SDC) \
-  RF_DEPTH=$(RF_DEPTH) SYNTH_DELAY_PS=$(SYNTH_DELAY_PS) TILE_RTL="$(TILE_RTL)"
+  SYNTH_DELAY_PS=$(SYNTH_DELAY_PS) TILE_RTL="$(TILE_RTL)"
 
 TILE_COMMON := $(COMMON_TCL) $(TILE_SETTINGS) flow/common/platform.mk
 
@@ -40,7 +39,7 @@ endef
 # rewritten only when that hash changes, so make reruns a stage on new content, never on
 # a new date alone.
 $(TILE_STAMPS)/1_synth.hash: FORCE
-	@$(STAMP) $@ --text "$(RF_DEPTH) $(SYNTH_DELAY_PS) $(TILE_RTL)" flow/tile/1_synth.tcl $(COMMON_TCL) flow/common/platform.mk $(TILE_RTL)
+	@$(STAMP) $@ --text "$(SYNTH_DELAY_PS) $(TILE_RTL)" flow/tile/1_synth.tcl $(COMMON_TCL) flow/common/platform.mk $(TILE_RTL)
 
 $(TILE_STAMPS)/2_floorplan.hash: FORCE $(TILE_STAMPS)/1_synth.hash
 	@$(STAMP) $@ --text "$(THREADS)" flow/tile/2_floorplan.tcl $(TILE_COMMON) $(TILE_STAMPS)/1_synth.hash

@@ -1,6 +1,6 @@
 // Register file with six combinational read ports and three registered write ports.
 module cgra_regfile #(
-  parameter int RF_DEPTH = 16
+  parameter int RF_DEPTH = 24
 ) (
   input  logic             clk,
   input  logic             step_clk,

@@ -1,6 +1,6 @@
 // Medlar-CGRA tile, with its units, register file and link ports around one operand crossbar.
 module cgra_tile #(
-  parameter int RF_DEPTH = 16
+  parameter int RF_DEPTH = 24
 ) (
   input  logic        core_clk,
   input  logic        rst_n,
