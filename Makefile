@@ -6,3 +6,8 @@ include flow/tile/tile.mk
 -include flow/top.mk
 
 all: tile
+
+# OWN CHECKS
+.PHONY: check-reset-x
+check-reset-x:
+	scripts/reset_xcheck.sh build/checks/reset_xcheck

@@ -26,3 +26,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[fault]]
+patch = "tests/faults/link_valid_reset.patch"
+command = "scripts/reset_xcheck.sh"
+says = "XCHECK FAIL"
