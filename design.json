@@ -63,13 +63,22 @@
    "tb/cgra_tb.sv"
   ],
   "inc": [],
-  "data": [
-   "tests/cases"
-  ],
+  "data": [],
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=reset_core",
+   "+test=reset_cfg",
+   "+test=reset_both",
+   "+test=stall",
+   "+test=stall +seed=7",
+   "+test=swap",
+   "+test=commit",
+   "+test=arith",
+   "+test=collisions",
+   "+test=links",
+   "+test=tlast"
   ]
  },
  "spec": "doc/interface.rst",

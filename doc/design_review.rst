@@ -39,7 +39,8 @@ Review of the plan
        Software polls COMMIT. The acknowledge is not withheld, because a
        starved lane would then block the register port for good. See
        "Loader" and "Context sequencer".
-     - ``+test=commit``, ``+test=collide``
+     - ``+test=commit`` (a write under COMMIT is dropped, ERR_WRITE is set and
+       the running route is unchanged word for word)
    * - In the last step of context A a register write port holds a value for
        entry 3, and context B addresses entry 7, so the value lands in entry 7.
        Memory writes fail the same way. In a tree, tile k gets each activation
@@ -51,9 +52,12 @@ Review of the plan
        after its programmed swap delay. The reference model flags any valid
        word routed by a context other than the one that produced it. See
        "Context, swap and swap delays".
-     - ``+test=swap`` (writes in the swap step, delays along a tree, the
-       re-steer flag as an error), ``+test=collide`` (shadow write and group
-       copy at one edge)
+     - ``+test=swap`` (register and memory writes in flight keep their
+       addresses; the re-steer count stays 0 with correct delays and rises with
+       a wrong one), ``+test=workload`` and ``+test=stall`` (re-steer count 0
+       across the swap). The shadow write that meets a group copy at one edge
+       can't occur at the top, because COMMIT drops every write until the
+       copies are done, and has no tile-level test yet
    * - core_rst_n asserts while the registered stall is high or a group's
        enable is low. The gated registers see no edge during reset, and after
        release a link keeps its valid bit and sends a stale word.
@@ -61,8 +65,9 @@ Review of the plan
      - Every clock gate enable is reset OR (enable AND NOT stall). The
        sequencer holds the stall high during the core reset and until it has
        passed the distribution stages. See "Reset of a tile".
-     - ``+test=resets`` (reset from a random state with HALT set and the stall
-       high), four-state simulation of control outputs after reset
+     - ``+test=reset_core`` (resets in mid-traffic, every fourth one while
+       HALT holds the array, and from a random start), the four-state reset
+       check (``make check-reset-x``)
    * - axis_in0 tvalid and tready are high and core_rst_n falls just before an
        edge. tready, a synchronously reset register, takes the beat at that
        edge and the FIFO clear loses it. A core acknowledge cut short by the
@@ -74,15 +79,17 @@ Review of the plan
        synchronizer while it sees the core in reset. The outcome of a request
        that a reset meets is stated. See "Clocks and resets" and the fifth case
        of the second review.
-     - ``+test=resets`` (core_rst_n in each cycle of a beat and of a register
-       transfer, cfg_rst_n in each cycle of a transfer)
+     - ``+test=reset_core`` (core_rst_n swept over a register transfer and
+       across the core cycle, the request carried out afterwards),
+       ``+test=reset_cfg``, ``+test=reset_both``
    * - Tile (0,2) sends a result at cycle t and a bubble at t+1. A link
        register written only on valid keeps the word with its valid bit set,
        and the downstream merge and the outbound adapter repeat it.
      - moderate
      - Link registers load the valid bit in every step and the data only when
        it is valid. See "Link registers".
-     - ``+test=links`` (alternating bubbles in every link direction)
+     - ``+test=links`` (one-in-two and one-in-three bubbles in every link
+       direction), ``+test=tlast``
    * - A register read through the crossbar and an ALU into its result
        register contains both fixed single-cycle paths, about 880 ps at SS by
        estimate. Decoding the selects after the swap brings it to about
@@ -118,14 +125,16 @@ Second review
      - A 6-bit swap delay for each of the 27 field groups, with the first and
        second link selects in separate groups. See "Context, swap and swap
        delays".
-     - ``+test=swap``
+     - ``+test=workload`` (a delay per group along four chains, with a swap
+       inside the measured window), ``+test=swap`` (two contexts whose routes
+       differ)
    * - A layer with more input channels than one sum covers must carry its
        32-bit partial sum into the next context. The sum can leave as two
        words but can't be brought back into an accumulator.
      - moderate
      - MAC LOAD mode. A first pair with LOAD = 1 loads {a, b} into the
        accumulator. See "MACs".
-     - ``+test=arith``
+     - ``+test=arith`` (LOAD, and saturation both ways)
    * - The last words of a finite stream stay below W_IN, so the lane never
        reports that it can deliver and the array stalls with them in the FIFO.
        An outbound packet that doesn't fill its last beat is never sent.
@@ -134,7 +143,8 @@ Second review
        word the lane sends bubbles until the next swap. OUTk_WORDS closes each
        outbound packet with tlast and pads its last beat. See "Inbound
        adapters" and "Outbound adapters".
-     - ``+test=stream_end``, ``+test=stall``
+     - ``+test=tlast`` (the last words get through, then bubbles, and a padded
+       output beat with tlast)
    * - A context of 40 steps with a group delay of 63 ends while COMMIT is
        still set for its own swap. The sequencer swaps the same shadow again and
        restarts every tile's swap counter, and the groups with delays above 40
@@ -143,7 +153,7 @@ Second review
      - L_MIN = 68. A commit with CTX_LENGTH below it is refused and sets
        ERR_COMMIT, and COMMIT stays set for P + 64 steps after the swap step.
        See "Context sequencer".
-     - ``+test=commit``, ``+test=swap``
+     - ``+test=commit`` (67 refused with ERR_COMMIT, exactly 68 runs)
    * - A core reset gates tready, tvalid and csr_ack with an asynchronously
        asserted level. core_rst_n falling anywhere in a cycle then changes
        them between edges, and the buffer partition and the register port's
@@ -155,6 +165,8 @@ Second review
        P distribution stages and the crossing (core reset 8 core_clk and
        4 cfg_clk cycles, register port reset 4 cfg_clk cycles). See "Clocks
        and resets".
-     - ``+test=resets`` (each reset alone and together at its minimum length,
-       in mid-traffic and in each cycle of a transfer, with an access in the
-       first cycle after it)
+     - a monitor in every run that fails when tready, tvalid or csr_ack changes
+       away from its own clock's rising edge, exercised by ``+test=reset_core``,
+       ``+test=reset_cfg`` and ``+test=reset_both`` (each reset alone and
+       together at its minimum length, in mid-traffic and in each cycle of a
+       transfer, with an access in the first cycle after it)

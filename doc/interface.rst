@@ -776,7 +776,8 @@ Inbound stream k feeds one link input of one tile:
    * - axis_in3
      - tile (1,4), east
 
-Each adapter has a FIFO of D_IN = 4 beats. tready is high when the lane is
+Each adapter has a FIFO of D_IN = 4 beats. Every beat delivers all four of its
+words, the last beat of a packet too. tready is high when the lane is
 enabled, the FIFO is not full and the core domain is not in reset; it comes from
 registers alone. In each step the adapter's link output register takes the next
 word of the oldest beat, lowest word first, with valid 1, or a bubble when no
@@ -857,10 +858,10 @@ It is distributed to the tiles through the stall stages, so every tile is reset
 in the same cycle.
 
 - The core domain is in reset from the second rising edge of core_clk after
-  core_rst_n falls. Every tready and tvalid is low in each cycle from that edge
-  until the core domain has left reset, so no beat transfers at the third edge
-  or later. A beat can transfer at the first two edges, and is then cleared
-  with its FIFO.
+  core_rst_n falls until the second rising edge after it rises. Every tready
+  and tvalid is low in each cycle of that time, so no beat transfers at the
+  third edge after core_rst_n falls or later. A beat can transfer at the first
+  two edges, and is then cleared with its FIFO.
 - csr_ack is low in each cfg_clk cycle that begins at or after the fourth
   rising edge of cfg_clk after core_rst_n falls, until the core domain has left
   reset. A request that the core reset meets before its acknowledge is not
@@ -891,6 +892,9 @@ running.
   core domain; either outcome is allowed, and it is not acknowledged. After the
   reset the cfg side takes no request until the core's acknowledge flag is low,
   so the handshake cannot pair a new request with an old acknowledge.
+- Out of its own reset the cfg side takes the core as in reset until its
+  synchronizer has seen otherwise, two cfg_clk cycles after the reset ends, and
+  takes its first request then.
 - The minimum length of cfg_rst_n low is 4 cycles of cfg_clk.
 
 Collisions and ordering

@@ -26,9 +26,9 @@ module model_csr (
 
   // CFG SIDE SYNCHRONIZERS
   // The core reset level is taken from the core's own reset synchronizer and
-  // passes two cfg_clk flops. It clears the acknowledge synchronizer. Neither
-  // synchronizer is reset by cfg_rst_n, so that after a cfg reset the port
-  // still sees an acknowledge flag that the core has not yet lowered.
+  // passes two cfg_clk flops, which a cfg reset sets: out of its own reset the
+  // cfg side takes the core as in reset until it has seen otherwise. Either
+  // reset clears the acknowledge synchronizer.
 
   logic core_reset_meta;
   logic core_reset_seen;
@@ -36,12 +36,17 @@ module model_csr (
   logic acknowledge_seen;
 
   always_ff @(posedge cfg_clk) begin
-    core_reset_meta <= core_reset;
-    core_reset_seen <= core_reset_meta;
+    if (cfg_reset) begin
+      core_reset_meta <= 1'b1;
+      core_reset_seen <= 1'b1;
+    end else begin
+      core_reset_meta <= core_reset;
+      core_reset_seen <= core_reset_meta;
+    end
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (core_reset_seen) begin
+    if (cfg_reset || core_reset_seen) begin
       acknowledge_meta <= 1'b0;
       acknowledge_seen <= 1'b0;
     end else begin
