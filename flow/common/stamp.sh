@@ -5,6 +5,21 @@ stamp=$1
 shift
 mkdir -p "$(dirname "$stamp")"
 
+# Inputs are checked here, because an exit inside the hashing pipeline below would not stop the script.
+for input in "$@"; do
+  case $input in
+    --text) skip=1 ;;
+    *)
+      if [ "${skip:-0}" = 1 ]; then
+        skip=0
+      elif [ ! -f "$input" ]; then
+        echo "stamp.sh: missing input $input" >&2
+        exit 1
+      fi
+      ;;
+  esac
+done
+
 digest=$(
   while [ $# -gt 0 ]; do
     case $1 in
