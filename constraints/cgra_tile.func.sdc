@@ -53,5 +53,9 @@ set_input_delay {*}$outside -min 0 $control_inputs
 set test_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $outside_delay $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max $outside_delay [get_ports {scan_out[*]}]
+# Each chain ends in a lockup latch that opens while the clock is low, so scan_out moves
+# half a period after the edge and the next tile's first flop takes it at the following
+# edge. The outside keeps 35% of the period, its share of that half period.
+set scan_out_delay [expr {round(0.35 * $period)}]
+set_output_delay {*}$outside -max $scan_out_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

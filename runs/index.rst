@@ -39,3 +39,53 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - 29,245
      - 4,023
+   * - `tile-grt-one-round <tile-grt-one-round.rst>`_
+     - cgra_tile
+     - global route, one repair round
+     - -21.3
+     - -489.1
+     - -27.2
+     - 0
+     - -
+     - 31,255
+     - 4,280
+   * - `tile-cts-first <tile-cts-first.rst>`_
+     - cgra_tile
+     - global route
+     - -1.3
+     - -7.4
+     - +5.0
+     - 0
+     - -
+     - 31,285
+     - 4,283
+   * - `tile-drt-first <tile-drt-first.rst>`_
+     - cgra_tile
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - 0
+     - 27,619
+     - 31,285
+     - 4,283
+   * - `top-place-guides <top-place-guides.rst>`_
+     - cgra_top
+     - global placement stopped, not converging
+     - -
+     - -
+     - -
+     - 0.39 to 0.52
+     - -
+     - -
+     - -
+   * - `top-place-guides <top-place-guides.rst>`__
+     - cgra_top
+     - placement, ideal clocks
+     - +186.8
+     - 0
+     - +2.1
+     - -
+     - -
+     - 11,324
+     - 1,908

@@ -3,8 +3,8 @@ design = "designs/cgra_tile.json"
 
 [files]
 synth = "build/cgra_tile/1_synth.v"
-odb = "build/cgra_tile/6_final.odb"
-gds = "build/cgra_tile/6_final.gds"
+odb = "build/cgra_tile/11_final.odb"
+gds = "build/cgra_tile/11_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,8 +20,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch (DLLx1, transparent while the clock is low) before its scan_out, so that the next tile's first flop can't take the data at the same edge"
+
 # The tile keeps 30% of the period on each side of a link hop, so the outside of every
 # port, in the top's channel and the neighbor tile, takes the other 70%.
+# scan_out leaves a lockup latch half a period after the edge, so its outside share is
+# taken from the second half of the period.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.412]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

@@ -31,3 +31,8 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 patch = "tests/faults/link_valid_reset.patch"
 command = "scripts/reset_xcheck.sh"
 says = "XCHECK FAIL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the top's scan flops and each chain's first tile, open while the clock is low"

@@ -51,5 +51,26 @@ set place_density 0.62
 set setup_margin_ps 0               ;# repair_timing works against the SDC's own uncertainty
 set max_slvt_fraction 0.32
 
-# CLOCK
+# SCAN CHAINS
+set scan_chains 4
+set scan_strip_width 3.0            ;# about two flop pitches, which keeps each link short
+set lockup_latch DLLx1_ASAP7_75t_L
+set port_buffer_cell BUFx2_ASAP7_75t_L
+
+# CLOCK TREE
 set clock_port core_clk
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set hold_margin_ps 5                ;# flat timing at the top reads hold inside the tile 4 to 6 ps worse
+
+# GLOBAL ROUTE
+# Share of each layer's tracks held back from the global router. At 0.25 on every layer,
+# M2 carried 68% of its tracks and 55% of the detailed router's first-pass markers, while
+# M5 and M6 stayed near 40%, so M2 and M3 are held back further.
+set routing_adjustment {M2 0.45 M3 0.30 M4 0.25 M5 0.25 M6 0.25}
+
+# FILL
+# Fill goes in before detailed routing, so that the router sees the decaps' M1.
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -9,21 +9,30 @@ SIGNOFF_SDC    := /opt/signoff/sdc.tcl
 SYNTH_DELAY_PS ?= 850
 TILE_RTL       ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 STAGE_TIMEOUT  ?= 3600
+ROUTE_TIMEOUT  ?= 10800
+TILE_CPUS      ?= 8-11
 
 TILE_ENV := RESULT_DIR=$(TILE_DIR) TILE_SETTINGS=$(TILE_SETTINGS) \
   FUNC_SDC=$(TILE_FUNC_SDC) SHIFT_SDC=$(TILE_SHIFT_SDC) \
   SYNTH_DELAY_PS=$(SYNTH_DELAY_PS) TILE_RTL="$(TILE_RTL)"
 
 TILE_COMMON := $(COMMON_TCL) $(TILE_SETTINGS) flow/common/platform.mk
+TILE_BACKEND := flow/tile/stage.tcl $(TILE_FUNC_SDC) $(SIGNOFF_SDC) $(TILE_COMMON)
+
+# The kit's cell views for the GDS, by full path.
+TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_GDS  := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # STAGE RUNNER
 # $(1) stage, $(2) tool command. The log keeps the whole output, the run time is
-# appended to logs/runtimes.txt, and a failing stage prints its last lines.
+# appended to logs/runtimes.txt, and a failing stage prints its last lines. Each tool
+# runs on its own four cores, so that a rerun gives the same result.
 define run_stage
 	@mkdir -p $(TILE_DIR)/logs $(TILE_DIR)/reports
 	@echo "cgra_tile: $(1)"
 	@start=$$(date +%s); \
-	$(TILE_ENV) $(TIMEOUT) $(STAGE_TIMEOUT) env $(2) > $(TILE_DIR)/logs/$(1).log 2>&1; status=$$?; \
+	$(TILE_ENV) $(TIMEOUT) $(STAGE_TIMEOUT) taskset -c $(TILE_CPUS) env $(2) > $(TILE_DIR)/logs/$(1).log 2>&1; status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" >> $(TILE_DIR)/logs/runtimes.txt; \
 	if [ $$status -ne 0 ]; then grep -v STA-1212 $(TILE_DIR)/logs/$(1).log | tail -25; echo "cgra_tile: $(1) failed, log in $(TILE_DIR)/logs/$(1).log"; exit 1; fi
 endef
@@ -59,8 +68,26 @@ $(TILE_STAMPS)/6_place.hash: FORCE $(TILE_STAMPS)/5_scan.hash
 $(TILE_STAMPS)/6_global_place.hash: FORCE $(TILE_STAMPS)/5_scan.hash
 	@$(STAMP) $@ flow/tile/6_place.tcl $(TILE_FUNC_SDC) $(SIGNOFF_SDC) $(TILE_COMMON) $(TILE_STAMPS)/5_scan.hash
 
-$(TILE_STAMPS)/7_abstract.hash: FORCE $(TILE_STAMPS)/6_place.hash
-	@$(STAMP) $@ flow/tile/7_abstract.tcl $(TILE_FUNC_SDC) $(SIGNOFF_SDC) $(TILE_COMMON) $(TILE_STAMPS)/6_place.hash
+$(TILE_STAMPS)/7_stitch.hash: FORCE $(TILE_STAMPS)/6_place.hash
+	@$(STAMP) $@ flow/tile/7_stitch.tcl $(TILE_BACKEND) $(TILE_STAMPS)/6_place.hash
+
+$(TILE_STAMPS)/8_cts.hash: FORCE $(TILE_STAMPS)/7_stitch.hash
+	@$(STAMP) $@ flow/tile/8_cts.tcl $(TILE_BACKEND) $(TILE_STAMPS)/7_stitch.hash
+
+$(TILE_STAMPS)/9_global_route.hash: FORCE $(TILE_STAMPS)/8_cts.hash
+	@$(STAMP) $@ flow/tile/9_global_route.tcl $(TILE_BACKEND) $(TILE_STAMPS)/8_cts.hash
+
+$(TILE_STAMPS)/10_route.hash: FORCE $(TILE_STAMPS)/9_global_route.hash
+	@$(STAMP) $@ flow/tile/10_route.tcl $(TILE_COMMON) $(TILE_STAMPS)/9_global_route.hash
+
+$(TILE_STAMPS)/11_final.hash: FORCE $(TILE_STAMPS)/10_route.hash
+	@$(STAMP) $@ flow/tile/11_final.tcl $(TILE_BACKEND) $(TILE_STAMPS)/10_route.hash
+
+$(TILE_STAMPS)/11_gds.hash: FORCE $(TILE_STAMPS)/11_final.hash
+	@$(STAMP) $@ --text "$(TILE_LEFS) $(TILE_GDS)" flow/tile/gds.py flow/tile/route_image.py $(TILE_STAMPS)/11_final.hash
+
+$(TILE_STAMPS)/12_abstract.hash: FORCE $(TILE_STAMPS)/11_final.hash
+	@$(STAMP) $@ flow/tile/12_abstract.tcl $(TILE_FUNC_SDC) $(SIGNOFF_SDC) $(TILE_COMMON) $(TILE_STAMPS)/11_final.hash
 
 # STAGES
 $(TILE_DIR)/1_synth.v: $(TILE_STAMPS)/1_synth.hash
@@ -89,22 +116,55 @@ $(TILE_DIR)/6_global_place.odb: $(TILE_STAMPS)/6_global_place.hash | $(TILE_DIR)
 	$(call run_stage,6_global_place,STOP_AFTER_GLOBAL_PLACE=1 $(OPENROAD) flow/tile/6_place.tcl)
 	$(call check_sdc_matches,6_global_place)
 
-$(TILE_DIR)/abstract/cgra_tile.lef: $(TILE_STAMPS)/7_abstract.hash | $(TILE_DIR)/6_place.odb
+$(TILE_DIR)/7_stitch.odb: $(TILE_STAMPS)/7_stitch.hash | $(TILE_DIR)/6_place.odb
+	$(call run_stage,7_stitch,$(OPENROAD) flow/tile/7_stitch.tcl)
+	$(call check_sdc_matches,7_stitch)
+
+$(TILE_DIR)/8_cts.odb: $(TILE_STAMPS)/8_cts.hash | $(TILE_DIR)/7_stitch.odb
+	$(call run_stage,8_cts,$(OPENROAD) flow/tile/8_cts.tcl)
+	$(call check_sdc_matches,8_cts)
+
+$(TILE_DIR)/9_global_route.odb: $(TILE_STAMPS)/9_global_route.hash | $(TILE_DIR)/8_cts.odb
+	$(call run_stage,9_global_route,$(OPENROAD) flow/tile/9_global_route.tcl)
+	$(call check_sdc_matches,9_global_route)
+
+# Detailed routing takes over an hour on four threads.
+$(TILE_DIR)/10_route.odb: private STAGE_TIMEOUT := $(ROUTE_TIMEOUT)
+$(TILE_DIR)/10_route.odb: $(TILE_STAMPS)/10_route.hash | $(TILE_DIR)/9_global_route.odb
+	$(call run_stage,10_route,$(OPENROAD) flow/tile/10_route.tcl)
+
+$(TILE_DIR)/11_final.odb: $(TILE_STAMPS)/11_final.hash | $(TILE_DIR)/10_route.odb
+	$(call run_stage,11_final,$(OPENROAD) flow/tile/11_final.tcl)
+	$(call check_sdc_matches,11_final)
+
+$(TILE_DIR)/11_final.gds: $(TILE_STAMPS)/11_gds.hash | $(TILE_DIR)/11_final.odb
+	$(call run_stage,11_gds,$(PYTHON_EXE) flow/tile/gds.py $(TILE_DIR)/11_final.def \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt $@.partial cgra_tile $(TILE_LEFS) --gds $(TILE_GDS))
+	@mv $@.partial $@
+	$(call run_stage,11_image,$(PYTHON_EXE) flow/tile/route_image.py $@ $(TILE_DIR)/reports/11_final.png)
+
+$(TILE_DIR)/abstract/cgra_tile.lef: $(TILE_STAMPS)/12_abstract.hash | $(TILE_DIR)/11_final.odb
 	@mkdir -p $(TILE_DIR)/abstract
-	$(call run_stage,7_abstract_ff,CORNER=ff $(OPENROAD) flow/tile/7_abstract.tcl)
-	$(call run_stage,7_abstract_tt,CORNER=tt $(OPENROAD) flow/tile/7_abstract.tcl)
-	$(call run_stage,7_abstract_ss,CORNER=ss $(OPENROAD) flow/tile/7_abstract.tcl)
+	$(call run_stage,12_abstract_ff,CORNER=ff $(OPENROAD) flow/tile/12_abstract.tcl)
+	$(call run_stage,12_abstract_tt,CORNER=tt $(OPENROAD) flow/tile/12_abstract.tcl)
+	$(call run_stage,12_abstract_ss,CORNER=ss $(OPENROAD) flow/tile/12_abstract.tcl)
 
 # TARGETS
-.PHONY: tile tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-abstract \
-  tile-check-floorplan ci-tile clean-tile FORCE
-tile: tile-abstract tile-check-floorplan
+.PHONY: tile tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-stitch tile-cts \
+  tile-global-route tile-route tile-final tile-gds tile-abstract tile-check-floorplan ci-tile clean-tile FORCE
+tile: tile-gds tile-abstract tile-check-floorplan
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 tile-pins: $(TILE_DIR)/3_pins.odb
 tile-pdn: $(TILE_DIR)/4_pdn.odb
 tile-scan: $(TILE_DIR)/5_scan.odb
 tile-place: $(TILE_DIR)/6_place.odb
+tile-stitch: $(TILE_DIR)/7_stitch.odb
+tile-cts: $(TILE_DIR)/8_cts.odb
+tile-global-route: $(TILE_DIR)/9_global_route.odb
+tile-route: $(TILE_DIR)/10_route.odb
+tile-final: $(TILE_DIR)/11_final.odb
+tile-gds: $(TILE_DIR)/11_final.gds
 tile-abstract: $(TILE_DIR)/abstract/cgra_tile.lef
 
 tile-check-floorplan: $(TILE_DIR)/6_place.odb

@@ -23,13 +23,14 @@ set target [open $model_sdc w]
 puts -nonewline $target [string replace $text $start [expr {$start + [string length $clock_driver] - 1}]]
 close $target
 
-# One corner in each session, so that no view takes another corner's delays.
+# One corner in each session, so that no view takes another corner's delays. The loads
+# of the SDC are set after the first parasitics, so the SPEF is read again once it is in.
 read_platform_libs $corner $place_vts
-read_db $result_dir/6_place.odb
-apply_dont_use
-set_platform_rc
+read_db $result_dir/11_final.odb
+read_spef $result_dir/11_final.spef
+set ::clock_tree_built 1
 read_sdc $model_sdc
-estimate_parasitics -placement
+read_spef $result_dir/11_final.spef
 
 # VIEWS
 write_timing_model -library_name cgra_tile_$corner -cell_name cgra_tile $abstract_dir/cgra_tile_$corner.lib.partial

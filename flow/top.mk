@@ -1,0 +1,92 @@
+ifndef STAMP
+include flow/common/platform.mk
+endif
+
+TOP_DIR     ?= build/cgra_top
+TOP_RTL     ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_CPUS    ?= 4-7
+TOP_SYNTH_DELAY_PS ?= 1176
+
+TOP_LOGS    := $(TOP_DIR)/logs
+TOP_COMMON  := flow/common/platform.tcl flow/top/load.tcl
+TOP_SDC     := constraints/cgra_top.func.sdc constraints/cgra_top.shift.sdc
+
+# TILE VIEWS
+# The tile's abstract is taken once the tile flow has written it, and a
+# placeholder of the planned size and pins until then. The abstract is read
+# as a plain input, never made from here: naming it as a prerequisite would
+# let a top stage start the tile's own flow. The stamps hash it, so a
+# rewritten abstract still reruns every stage that reads it.
+TILE_ABSTRACT ?= build/cgra_tile/abstract
+ifneq ($(wildcard $(TILE_ABSTRACT)/cgra_tile.lef),)
+TOP_TILE_VIEWS := $(TILE_ABSTRACT)
+TOP_TILE_MADE  :=
+else
+TOP_TILE_VIEWS := $(TOP_DIR)/tile_placeholder
+TOP_TILE_MADE   = $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
+endif
+TOP_TILE_LEF   := $(TOP_TILE_VIEWS)/cgra_tile.lef
+TOP_TILE_LIBS  := $(foreach corner,ss tt ff,$(TOP_TILE_VIEWS)/cgra_tile_$(corner).lib)
+
+$(TOP_DIR)/tile_placeholder/cgra_tile.lef $(foreach corner,ss tt ff,$(TOP_DIR)/tile_placeholder/cgra_tile_$(corner).lib) &: flow/top/tile_placeholder.tcl
+	tclsh flow/top/tile_placeholder.tcl $(TOP_DIR)/tile_placeholder
+
+# STAGE RUNNER
+# $(call top_run,STAGE,COMMAND): runs one stage pinned to its CPUs, with a
+# time limit and its log, and shows the log's end when it fails.
+TOP_ENV = QT_QPA_PLATFORM=offscreen RESULT_DIR=$(TOP_DIR) TILE_LEF=$(TOP_TILE_LEF) \
+          TILE_LIB_SS=$(TOP_TILE_VIEWS)/cgra_tile_ss.lib TILE_LIB_FF=$(TOP_TILE_VIEWS)/cgra_tile_ff.lib
+
+define top_run
+	@mkdir -p $(TOP_LOGS) $(TOP_DIR)/reports
+	@echo "cgra_top: $(1)"
+	@start=$$(date +%s); \
+	if $(TOP_ENV) $(TIMEOUT) $(2) taskset -c $(TOP_CPUS) $(3) > $(TOP_LOGS)/$(1).log 2>&1; then \
+	  echo "cgra_top: $(1) took $$(( $$(date +%s) - start )) s" | tee $(TOP_LOGS)/$(1).time; \
+	else \
+	  tail -n 30 $(TOP_LOGS)/$(1).log; echo "cgra_top: $(1) failed, see $(TOP_LOGS)/$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: top-synth top-floorplan top-pins top-pdn top-scan top-place top-clean top-inputs
+
+# Stamps are rewritten only when an input's content changes, so a stage
+# reruns exactly when one of its inputs has changed.
+top-inputs:
+
+# SYNTHESIS
+$(TOP_DIR)/1_synth.stamp: top-inputs $(TOP_TILE_MADE)
+	@$(STAMP) $@ --text "$(TOP_RTL)" $(TOP_RTL) flow/top/1_synth.tcl flow/common/platform.tcl $(TOP_TILE_VIEWS)/cgra_tile_ss.lib
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.stamp
+	$(call top_run,1_synth,1h,env TOP_RTL="$(TOP_RTL)" SYNTH_DELAY_PS=$(TOP_SYNTH_DELAY_PS) $(YOSYS) -c flow/top/1_synth.tcl)
+
+top-synth: $(TOP_DIR)/1_synth.v
+
+# PHYSICAL STAGES
+# $(call top_stage,STAGE,PREVIOUS OUTPUT,EXTRA INPUTS,TIME LIMIT)
+define top_stage
+$(TOP_DIR)/$(1).stamp: top-inputs $(2) $(TOP_TILE_MADE)
+	@$$(STAMP) $$@ $(2) flow/top/$(1).tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIBS) $(3)
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
+	$$(call top_run,$(1),$(4),$$(OPENROAD) flow/top/$(1).tcl)
+endef
+
+$(eval $(call top_stage,2_floorplan,$(TOP_DIR)/1_synth.v,,30m))
+$(eval $(call top_stage,3_pins,$(TOP_DIR)/2_floorplan.odb,,30m))
+$(eval $(call top_stage,4_pdn,$(TOP_DIR)/3_pins.odb,,30m))
+$(eval $(call top_stage,5_scan,$(TOP_DIR)/4_pdn.odb,,30m))
+$(eval $(call top_stage,6_place,$(TOP_DIR)/5_scan.odb,flow/top/guides.tcl,2h))
+
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-pins: $(TOP_DIR)/3_pins.odb
+top-pdn: $(TOP_DIR)/4_pdn.odb
+top-scan: $(TOP_DIR)/5_scan.odb
+top-place: $(TOP_DIR)/reports/6_place.png
+
+$(TOP_DIR)/reports/6_place.png: $(TOP_DIR)/6_place.odb flow/top/image.py
+	$(call top_run,6_place_image,10m,$(PYTHON_EXE) flow/top/image.py $(TOP_DIR)/reports/6_place_cells.txt $@)
+
+top-clean:
+	rm -rf $(TOP_DIR)

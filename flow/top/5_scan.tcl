@@ -1,0 +1,82 @@
+source flow/top/load.tcl
+open_top_stage $result_dir/4_pdn.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# SCAN FLOPS
+# Every DFFHQN becomes the SDFH of the same drive, with its scan enable on
+# scan_en. The reset synchronizers stay plain flops, since test_mode routes
+# the reset pins around them. Scan inputs are stitched after global placement.
+set swapped 0
+set kept {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQN(x[0-9])_ASAP7_75t_(\w+)$} $master_name -> drive vt]} continue
+  set name [$inst getName]
+  if {[string match *reset_sync.* $name]} {
+    lappend kept $name
+    continue
+  }
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [$db findMaster SDFH${drive}_ASAP7_75t_$vt] $name]
+  dict for {pin net} $nets {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+global_connect
+
+set file [open $report_dir/5_scan.rpt w]
+puts $file "scan flops: $swapped"
+puts $file "plain flops kept: [llength $kept]"
+foreach name [lsort $kept] {
+  puts $file "  $name"
+}
+close $file
+
+if {[llength $kept] != 4} {
+  error "expected the two flops of each of the two reset synchronizers, kept [llength $kept]"
+}
+
+# SCAN PORTS
+# The netlist runs scan_in[c] straight into tile 2c and ties scan_out low.
+# The ends that do not depend on placement are joined now: scan_out[c] keeps
+# its port buffer, which takes the scan output of tile 2c+1, and the scan
+# input of tile 2c waits on a net of its own for the chain's top flops. This
+# also keeps repair in global placement from buffering nets that the
+# stitching is about to change.
+proc port_buffer {chain} {
+  set driver [[[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "scan_out\[$chain\] has no port buffer"
+  }
+  [$driver getInst] findITerm A
+}
+
+for {set chain 0} {$chain < 8} {incr chain} {
+  set first_tile [tile_number_inst [expr {2 * $chain}]]
+  set tile_input [$first_tile findITerm "scan_in\[0\]"]
+  if {[$tile_input getNet] ne [[$block findBTerm "scan_in\[$chain\]"] getNet]} {
+    error "scan_in\[$chain\] does not reach [$first_tile getName] as the netlist should"
+  }
+  $tile_input disconnect
+  $tile_input connect [odb::dbNet_create $block scan_head_$chain]
+
+  set tile_output [[tile_number_inst [expr {2 * $chain + 1}]] findITerm "scan_out\[3\]"]
+  if {[$tile_output getNet] eq "NULL"} {
+    $tile_output connect [odb::dbNet_create $block scan_tail_$chain]
+  }
+  set buffer_input [port_buffer $chain]
+  $buffer_input disconnect
+  $buffer_input connect [$tile_output getNet]
+}
+[port_buffer 8] disconnect
+
+save_stage $result_dir/5_scan.odb
