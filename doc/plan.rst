@@ -13,9 +13,8 @@ data wavefront.
 The ports, registers and cycle behaviour of both levels are specified in
 *Medlar-CGRA interface* and are not repeated here. These notes derive the sizes
 and margins behind that specification and set the floorplan, clocking, power
-and test structure. No run has been made yet. Every figure below is derived
-from the inputs stated with it, or is marked as an estimate, and the measured
-figures in runs/ will replace the estimates.
+and test structure. Every figure below is derived from the inputs stated with
+it, or is marked as an estimate, or names the run in runs/ that measured it.
 
 Design
 ------
@@ -345,6 +344,12 @@ moves the tile by about -600 to +1,200 cells. Note that the 28,000 cells were
 estimated before the swap delays became one per field group, which added 162
 shadow bits and 27 comparators to each tile.
 
+The first synthesis gave 23,722 cells at RF_DEPTH = 16, 24,447 at 20 and
+25,356 at 24 (run tile-place-rf24). We set RF_DEPTH = 24, which is nearest and
+still about 2,600 cells short of the plan after synthesis. With scan, taps and
+repair the placed tile has 29,245 cells. At that depth the tile is
+84.672 x 86.400 um (aspect 1.020) at 51.99% utilization.
+
 Flop count
 ~~~~~~~~~~
 
@@ -488,8 +493,8 @@ Port budgets
 
 The tile's ports are budgeted from a link hop, which runs from the link output
 register of one tile across a 12 um channel into the link input register of
-the next. We give each tile 40% of the period for its part of the hop and the
-channel 20%:
+the next. We give each tile 30% of the period for its part of the hop, and the
+channel, the uncertainty and the skew between tile clocks the remaining 40%:
 
 .. list-table::
    :header-rows: 1
@@ -497,32 +502,33 @@ channel 20%:
    * - Part of the hop
      - Share
      - ps
-   * - sending tile, register to pin, with its setup uncertainty
+   * - sending tile, register to pin
+     - 30%
+     - 353
+   * - channel, uncertainty and clock skew between the two tiles
      - 40%
      - 470
-   * - channel and clock skew between the two tiles
-     - 20%
-     - 235
-   * - receiving tile, pin to register, with its setup uncertainty
-     - 40%
-     - 470
+   * - receiving tile, pin to register with its setup
+     - 30%
+     - 353
 
-The 12 um of wire takes a few ps by estimate. The rest of the channel's share
-absorbs skew between tile clock pins and the derate on the two tiles' clock
-trees, so two tiles that each meet their own budget always meet the hop. In the
-tile's constraints every input has an input delay of 60% of the period
-(706 ps) and every output an output delay of 706 ps, which leaves 435 ps
-inside after the 35 ps uncertainty. The control and cfg inputs take the same
-budget. They come from the top's stage-2 banks within about 100 um, so the
-top's 706 ps is ample. In shift mode the scan ports take the same shares of
+Seen from one tile, the outside of every port takes 70% of the period, so the
+tile's constraints give every input an input delay of 823 ps and every output
+an output delay of 823 ps. The control and cfg inputs take the same budget.
+They come from the top's stage-2 banks within about 100 um, so 823 ps is ample.
+The earliest arrival is the clock edge itself (a minimum delay of 0), so the
+tile closes input hold inside. In shift mode the ports take the same shares of
 10 ns.
 
-Hold is the tighter side. By estimate a hop's shortest path at FF exceeds the
-receiving register's hold requirement and the 10 ps uncertainty by about
-20 ps, before any skew. To keep margin whatever the top's tree does, the
-tile's inputs carry a minimum input delay of -20 ps, so the tile pads its
-shortest input paths by that much. The top keeps skew between tile clock pins
-within 10 ps at FF.
+scan_out is the exception. Each chain ends in a lockup latch that opens while
+the clock is low, so scan_out moves half a period after the edge, and the next
+tile's first flop takes it at the following edge. Its outside share comes from
+that second half: 35% of the period (412 ps in functional mode, 3.5 ns in
+shift).
+
+Hold is the tighter side of a hop, since the two registers are close and the
+top's clock tree sets the skew between tile clock pins. The top keeps that
+skew small and balances its tree to the tiles' insertion delay.
 
 Top
 ---
@@ -646,7 +652,7 @@ top's own core_clk registers (hub, stages, adapters and the core side of the
 register port) are balanced to the tiles' insertion delay, so that a path
 between the top and a tile sees the same skew as a hop between two tiles.
 
-Skew between tile clock pins is kept within 10 ps at FF. Link hops are short
+Skew between tile clock pins is kept small. Link hops are short
 register-to-register paths between tiles, and they fail hold first. Inside the
 tile, the tree places the link and edge registers at the tile's mean insertion
 delay, so that the port budgets hold for every port register.

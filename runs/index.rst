@@ -38,7 +38,7 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - -
      - 29,245
-     - 4,023
+     - 3,991
    * - `tile-grt-one-round <tile-grt-one-round.rst>`_
      - cgra_tile
      - global route, one repair round

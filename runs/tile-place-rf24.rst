@@ -27,7 +27,8 @@ buffers. After placement the tile has 29,245 cells (taps included). We set
 the RTL default to 24, and the flow no longer overrides the parameter, so the
 top instantiates the same tile.
 
-The deeper read multiplexer did not move the worst path, which is still the MAC
+The placed standard-cell area is 3,991 um2 without taps (4,023 um2 in the placer's
+own report, which counts them). The deeper read multiplexer did not move the worst path, which is still the MAC
 accumulate.
 
 .. list-table::
