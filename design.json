@@ -72,7 +72,7 @@
    "+test=reset_cfg",
    "+test=reset_both",
    "+test=stall",
-   "+test=stall +seed=7",
+   "+test=array",
    "+test=swap",
    "+test=commit",
    "+test=arith",

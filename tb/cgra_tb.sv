@@ -250,11 +250,17 @@ module cgra_tb;
     end
   end
 
+  // csr_rdata holds between acknowledges, so it is compared in every cycle. After a
+  // read whose outcome may differ, it is compared again from the next acknowledge.
+  bit rdata_unjudged = 1'b0;
+
   always @(negedge cfg_clk) begin
     if (judge_cfg) begin
+      if (dut_csr_ack === 1'b1)
+        rdata_unjudged = skip_rdata_compare;
       if (dut_csr_ack !== mdl_csr_ack)
         fail($sformatf("csr_ack: design %b, model %b", dut_csr_ack, mdl_csr_ack));
-      else if (dut_csr_ack === 1'b1 && !skip_rdata_compare && dut_csr_rdata !== mdl_csr_rdata)
+      else if (!rdata_unjudged && !skip_rdata_compare && dut_csr_rdata !== mdl_csr_rdata)
         fail($sformatf("csr_rdata: design %h, model %h", dut_csr_rdata, mdl_csr_rdata));
     end
   end
@@ -271,7 +277,7 @@ module cgra_tb;
   int edge_violations = 0;
 
   task automatic edge_rule(string name, bit own_clock_rise);
-    if (judge_core && judge_cfg && !own_clock_rise) begin
+    if (judge_core && judge_cfg && !test_mode && !own_clock_rise) begin
       edge_violations++;
       fail($sformatf("%s changed away from its clock's rising edge (%0d ps)", name, now_ps()));
     end
@@ -326,7 +332,7 @@ module cgra_tb;
   // Handshakes stay low from the second core edge after the fall until the release
   // has passed its synchronizer.
   always @(negedge core_clk) begin
-    if (judge_core && ((!core_rst_n && core_fall_core_edges >= 2) || (core_rst_n && core_rise_core_edges < 2))) begin
+    if (judge_core && !test_mode && ((!core_rst_n && core_fall_core_edges >= 2) || (core_rst_n && core_rise_core_edges < 2))) begin
       reset_rule_checks++;
       for (int k = 0; k < 4; k++)
         if (dut_in_tready[k] !== 1'b0 || mdl_in_tready[k] !== 1'b0)
@@ -338,7 +344,7 @@ module cgra_tb;
   end
 
   always @(negedge cfg_clk) begin
-    if (judge_cfg) begin
+    if (judge_cfg && !test_mode) begin
       if ((!core_rst_n && core_fall_cfg_edges >= 4) || (core_rst_n && core_rise_cfg_edges < 2)) begin
         reset_rule_checks++;
         if (dut_csr_ack !== 1'b0 || mdl_csr_ack !== 1'b0)
@@ -2003,6 +2009,137 @@ module cgra_tb;
     group_done("writes in flight keep their addresses", group_errors);
   endtask
 
+  // WHOLE ARRAY
+  // Every tile runs the same kind of context, and each column folds its results
+  // into the outbound streams, where the model comparison judges every word.
+  int array_contexts = 0;
+
+  task automatic array_streams();
+    csr_write(REG_CTRL, 32'h3F0);
+    csr_write(REG_OUT0_WORDS, 32'd8);
+    csr_write(REG_OUT1_WORDS, 32'd8);
+  endtask
+
+  task automatic array_commit(tile_ctx_t contexts [16]);
+    if (array_contexts > 0)
+      wait_commit_clear();
+    write_contexts(contexts);
+    commit_context(ARRAY_LENGTH);
+    array_contexts++;
+  endtask
+
+  task automatic array_phase(int phase, int count, int reset_at = -1);
+    tile_ctx_t contexts [16];
+    for (int j = 0; j < count; j++) begin
+      for (int t = 0; t < 16; t++)
+        contexts[t] = array_context(t, phase, j);
+
+      // writes from the constant in flight when the core reset arrives
+      if (j == reset_at - 1)
+        for (int t = 0; t < 16; t++)
+          for (int i = 0; i < 3; i++) begin
+            contexts[t].sel[SNK_RFW0 + i] = 5'(SRC_CONST);
+            contexts[t].rf_write[i] = 5'(16 + 3 * i);
+          end
+
+      if (j == reset_at) begin
+        wait_commit_clear();
+        core_cycles(40);
+        core_reset_pulse(CORE_RESET_MIN_NS);
+        array_contexts = 0;
+        array_streams();
+
+        // After the reset, units wait for late groups while the reads and the fold
+        // run at once, so state that the reset missed reaches the streams.
+        for (int t = 0; t < 16; t++) begin
+          contexts[t].sel[SNK_ALU0_A + 2 * phase] = 5'(link_source(DIR_N));
+          contexts[t].sel[SNK_SHF_LO] = 5'(SRC_RF0);
+          for (int i = 0; i < 3; i++)
+            contexts[t].rf_read[i] = 5'(16 + 3 * i);
+          for (int g = 0; g < 27; g++)
+            contexts[t].delay[g] = 6'((g <= GRP_RFW0 + 2 && g != GRP_ALU0 + phase && g != GRP_SHIFTER) ? 40 + g : 0);
+        end
+      end
+      array_commit(contexts);
+    end
+  endtask
+
+  task automatic test_array();
+    int group_errors;
+    longint beats_before;
+    logic [31:0] value;
+
+    group_errors = errors;
+    array_streams();
+    for (int k = 0; k < 4; k++) begin
+      in_mode[k] = IN_LANE;
+      in_withhold_pct[k] = (k < 2) ? 70 : 30;
+    end
+    out_ready_pct[0] = 45;
+    out_ready_pct[1] = 60;
+    array_phase(ARRAY_FILL, 8);
+    group_done("memories and register files filled", group_errors);
+
+    group_errors = errors;
+    beats_before = out_beats[0] + out_beats[1];
+    array_phase(0, 16);
+    checks++;
+    if (out_beats[0] + out_beats[1] - beats_before < 100)
+      fail($sformatf("only %0d beats from the array with ALU 0 under test", out_beats[0] + out_beats[1] - beats_before));
+    group_done("ALU 0 and crossbar codes in every tile", group_errors);
+
+    group_errors = errors;
+    beats_before = out_beats[0] + out_beats[1];
+    array_phase(1, 16, 8);
+    wait_commit_clear();
+    core_cycles(150);
+    checks++;
+    if (out_beats[0] + out_beats[1] - beats_before < 100)
+      fail($sformatf("only %0d beats from the array with ALU 1 under test", out_beats[0] + out_beats[1] - beats_before));
+    group_done("ALU 1 and a core reset in mid-run", group_errors);
+
+    // Test mode: the reset pins act directly, bypassing their synchronizers.
+    group_errors = errors;
+    avoid_edges();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_cycles(4);
+    test_mode = 1'b1;
+    core_cycles(4);
+    avoid_edges();
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    clear_mirror();
+    csr_expect("ID in test mode", REG_ID, ID_VALUE);
+    array_contexts = 0;
+    array_streams();
+    array_phase(0, 2);
+    wait_commit_clear();
+    fork
+      csr_read(REG_SWAP_COUNT, value);
+      begin
+        cfg_cycles(2);
+        core_reset_pulse(CORE_RESET_MIN_NS);
+      end
+    join
+    csr_expect("CTRL after a direct core reset", REG_CTRL, 32'h0);
+    cfg_reset_pulse(CFG_RESET_MIN_NS);
+    csr_expect("SWAP_COUNT after a direct register port reset", REG_SWAP_COUNT, 32'h0);
+    avoid_edges();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_cycles(4);
+    test_mode = 1'b0;
+    core_cycles(12);
+    avoid_edges();
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    clear_mirror();
+    core_cycles(8);
+    csr_expect("ID after test mode", REG_ID, ID_VALUE);
+    group_done("resets acting directly in test mode", group_errors);
+  endtask
+
   // RUN SELECTION
   longint watchdog_ns = 60000;
 
@@ -2010,7 +2147,7 @@ module cgra_tb;
     #1ps;
     // simulated time; every run ends well inside it
     case (test_name)
-      "workload", "stall", "reset_core": watchdog_ns = 40000;
+      "workload", "stall", "reset_core", "array": watchdog_ns = 40000;
       default: watchdog_ns = 20000;
     endcase
     #(watchdog_ns * 1ns);
@@ -2034,6 +2171,7 @@ module cgra_tb;
       "stall":    test_stall();
       "commit":   test_commit();
       "swap":     test_swap();
+      "array":    test_array();
       "reset_cfg": test_reset_cfg();
       "reset_both": test_reset_both();
       default: fail($sformatf("unknown test %s", test_name));

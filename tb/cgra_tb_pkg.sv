@@ -484,4 +484,151 @@ package cgra_tb_pkg;
     return activation_word(seed, chain, index);
   endfunction
 
+  // ARRAY CONTEXTS
+  // Every tile runs the same kind of context at once. Columns of tiles fold their
+  // unit results toward the outbound streams: each tile's fold ALU combines its own
+  // test ALU with the word from the tile below it, and sends the sum up. The lane
+  // words travel the other way along the same links.
+  localparam int ARRAY_FILL    = 2;
+  localparam int ARRAY_LENGTH  = 72;
+
+  function automatic int array_up(int tile);
+    /* verilator no_inline_task */
+    return (tile >= 13) ? DIR_E : DIR_N;
+  endfunction
+
+  function automatic int array_down(int tile);
+    /* verilator no_inline_task */
+    if (tile == 15)
+      return DIR_W;
+    if (tile < 4)
+      return DIR_NONE;
+    return DIR_S;
+  endfunction
+
+  function automatic bit array_skeleton_group(int group, int fold);
+    /* verilator no_inline_task */
+    return group == GRP_ALU0 + fold || group >= GRP_FIRST && group < GRP_RFR0;
+  endfunction
+
+  // Source code for sink s in context j: every code from 0 to 23 over 24 contexts.
+  function automatic logic [4:0] array_code(int phase, int j, int sink);
+    /* verilator no_inline_task */
+    return 5'((j + 7 * sink + 11 * phase) % 24);
+  endfunction
+
+  // Phase 0 tests ALU 0 and folds with ALU 1, phase 1 the reverse, and the fill
+  // phase writes every memory word and register entry with the constant first.
+  function automatic tile_ctx_t array_context(int tile, int phase, int j);
+    /* verilator no_inline_task */
+    tile_ctx_t c;
+    int up;
+    int down;
+    int lane;
+    int fold_b;
+    int test;
+    int fold;
+    int m;
+    int fold_ops [3] = '{OP_ADD, OP_XOR, OP_SUB};
+    c = '0;
+    up = array_up(tile);
+    down = array_down(tile);
+    lane = link_source(up);
+    fold_b = (down == DIR_NONE) ? SRC_CONST : link_source(down);
+    test = (phase == 1) ? 1 : 0;
+    fold = 1 - test;
+
+    // fold and lane forwarding
+    for (int d = 0; d < 4; d++) begin
+      if (d == up)
+        c.first[d] = 5'(SRC_ALU0 + fold);
+      else if (d == down || (down == DIR_NONE && d == DIR_S))
+        c.first[d] = 5'(lane);
+      else
+        c.first[d] = 5'(SRC_ALU0 + test);
+      c.second[d] = array_code(phase, j, 17);
+    end
+    c.sel[SNK_ALU0_A + 2 * fold] = 5'(SRC_ALU0 + test);
+    c.sel[SNK_ALU0_B + 2 * fold] = 5'(fold_b);
+    c.alu_op[fold] = 4'(fold_ops[j % 3]);
+    c.alu_shift[fold] = 4'(15 - j % 16);
+    c.constant = hash4(32'hA77A, phase, j, 0)[15:0];
+
+    // swap delays away from the fold path
+    for (int g = 0; g < 27; g++)
+      if (!array_skeleton_group(g, fold) && phase != ARRAY_FILL)
+        c.delay[g] = 6'((g * 7 + phase * 3) % 23);
+
+    // memory ports: one writer and one reader on each memory
+    m = j / 2;
+    for (int port = 0; port < 4; port++) begin
+      int mode;
+      mode = ((port == PORT_0A || port == PORT_1B) ^ (m % 2 == 1)) ? MODE_WRITE : MODE_READ;
+      if (phase == ARRAY_FILL && j == 0)
+        set_port(c, port, MODE_WRITE, (port % 2) * 16, 1, 31);
+      else
+        set_port(c, port, mode, (m * 11 + port * 8) % 32, 2 * ((m + port) % 8) + 1,
+                 (m % 3 == 2) ? 7 : 31);
+    end
+
+    if (phase == ARRAY_FILL) begin
+      c.sel[SNK_ALU0_A] = 5'(lane);
+      c.sel[SNK_ALU0_B] = 5'(SRC_CONST);
+      c.alu_op[0] = 4'(OP_XOR);
+      c.sel[SNK_MAC0_A] = 5'(lane);
+      c.sel[SNK_MAC0_B] = 5'(SRC_CONST);
+      c.sel[SNK_MAC1_A] = 5'(SRC_ALU0);
+      c.sel[SNK_MAC1_B] = 5'(lane);
+      c.sel[SNK_MEM0A] = 5'((j == 0) ? SRC_CONST : lane);
+      c.sel[SNK_MEM0B] = 5'((j == 0) ? SRC_CONST : SRC_ALU0);
+      c.sel[SNK_MEM1A] = 5'((j == 0) ? SRC_CONST : SRC_MAC0_LO);
+      c.sel[SNK_MEM1B] = 5'((j == 0) ? SRC_CONST : SRC_MAC1_LO);
+      c.src_mac = 1'b1;
+      for (int i = 0; i < 3; i++) begin
+        c.sel[SNK_RFW0 + i] = 5'(SRC_CONST);
+        c.rf_write[i] = 5'(3 * j + i);
+      end
+      return c;
+    end
+
+    // units under test
+    c.sel[SNK_ALU0_A + 2 * test] = 5'((j + 8 * phase) % 24);
+    c.alu_op[test] = 4'(j % 16);
+    c.alu_shift[test] = 4'(1 + (j * 7) % 15);
+    if (phase == 0) begin
+      c.sel[SNK_ALU0_B] = 5'(SRC_MAC1_LO);
+      c.sel[SNK_MAC0_A] = array_code(phase, j, 0);
+      c.sel[SNK_MAC0_B] = array_code(phase, j, 1);
+      c.sel[SNK_MAC1_A] = 5'(SRC_MEM0A + j % 4);
+      c.sel[SNK_MAC1_B] = 5'(SRC_RF0 + j % 6);
+      c.sel[SNK_MEM0A] = 5'(lane);
+      c.sel[SNK_MEM0B] = 5'(SRC_ALU0);
+      c.mac_load[0] = 1'(j % 2);
+      c.src_mac = 1'b1;
+      c.shift = 5'((j * 3) % 32);
+      c.sat8 = 1'(j % 2);
+    end else begin
+      c.sel[SNK_ALU1_B] = 5'(SRC_SHIFTER);
+      c.sel[SNK_MAC0_A] = 5'(SRC_RF0 + 2);
+      c.sel[SNK_MAC0_B] = 5'(SRC_MEM0B);
+      c.sel[SNK_MAC1_A] = 5'(SRC_MEM1A);
+      c.sel[SNK_MAC1_B] = 5'(SRC_RF0 + 4);
+      c.sel[SNK_SHF_LO] = 5'((j % 2 == 0) ? SRC_MEM0A + (j / 2) % 4 : SRC_RF0 + (j / 2) % 6);
+      c.sel[SNK_SHF_HI] = (j % 4 == 3) ? array_code(phase, j, 9) : 5'(SRC_NONE);
+      c.sel[SNK_MEM0A] = array_code(phase, j, 10);
+      c.sel[SNK_MEM0B] = array_code(phase, j, 11);
+      c.mac_load = 2'(j % 4);
+    end
+    for (int s = SNK_MEM1A; s <= SNK_RFW0 + 2; s++)
+      c.sel[s] = array_code(phase, j, s);
+
+    // register file: three writes, all to one entry in every fifth context
+    for (int i = 0; i < 3; i++) begin
+      c.rf_write[i] = 5'((j % 5 == 4) ? (j * 5) % 24 : (j * 3 + 8 * i + phase * 5) % 24);
+    end
+    for (int i = 0; i < 6; i++)
+      c.rf_read[i] = 5'((j * 7 + i * 5 + phase * 3) % 32);
+    return c;
+  endfunction
+
 endpackage
