@@ -56,7 +56,9 @@ set_input_delay {*}$outside -max $outside_delay $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 # Each chain ends in a lockup latch that opens while the clock is low, so scan_out moves
 # half a period after the edge and the next tile's first flop takes it at the following
-# edge. The outside keeps 35% of the period, its share of that half period.
-set scan_out_delay [expr {round(0.35 * $period)}]
+# edge. The lockup latch's own clock arrives with the tile's insertion delay, so the
+# outside keeps 30% of the period: the channel and the receiving
+# tile's short path from its scan_in pin to the first flop beside it.
+set scan_out_delay [expr {round(0.30 * $period)}]
 set_output_delay {*}$outside -max $scan_out_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -523,8 +523,11 @@ tile closes input hold inside. In shift mode the ports take the same shares of
 scan_out is the exception. Each chain ends in a lockup latch that opens while
 the clock is low, so scan_out moves half a period after the edge, and the next
 tile's first flop takes it at the following edge. Its outside share comes from
-that second half: 35% of the period (412 ps in functional mode, 3.5 ns in
-shift).
+that second half, after the latch's own clock insertion: 30% of the period
+(353 ps in functional mode, 3.0 ns in shift), for the channel and the receiving
+tile's short path from its scan_in pin to the first flop beside it. The 35%
+first given left the latch path 21.9 ps short after the clock tree (run
+tile-grt-m2).
 
 Hold is the tighter side of a hop, since the two registers are close and the
 top's clock tree sets the skew between tile clock pins. The top keeps that

@@ -89,3 +89,13 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - 11,324
      - 1,908
+   * - `tile-grt-m2 <tile-grt-m2.rst>`_
+     - cgra_tile
+     - global route, stopped (GRT-0183)
+     - -21.9 after the tree
+     - -21.9
+     - +4.1
+     - -
+     - -
+     - -
+     - -

@@ -32,12 +32,12 @@ reason = "each scan chain ends in a lockup latch (DLLx1, transparent while the c
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.412]
+output_ns = [0.0, 0.353]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [0.0, 3.5]
+output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["*"]
