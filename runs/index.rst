@@ -99,3 +99,13 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - -
      - -
+   * - `tile-grt-nondefault <tile-grt-nondefault.rst>`_
+     - cgra_tile
+     - first global route, before repair
+     - -48.7
+     - -
+     - -55.0
+     - 0
+     - -
+     - -
+     - -

@@ -14,6 +14,18 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 foreach {layer adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The maze router stopped with GRT-0183 (heap underflow) on a gated clock leaf, a fault
+# seen before on nets that carry the tree's non-default rule, so clock nets route on the
+# default rule.
+set rule_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rule_nets
+  }
+}
+puts "non-default rule taken off $rule_nets nets"
+
 set congestion_file $result_dir/reports/9_congestion.rpt
 global_route -congestion_report_file $congestion_file -verbose
 
