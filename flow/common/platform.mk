@@ -2,7 +2,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS      := 4
 
 YOSYS    := yosys
-OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD  = openroad -no_init -no_splash -threads $(THREADS) -exit
 TIMEOUT  := timeout --foreground
 
 # Yosys's abc hangs with a long TMPDIR or a dumb terminal.

@@ -17,7 +17,8 @@ global_connect
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set drc_file $result_dir/reports/10_route_drc.rpt
-detailed_route -output_drc $drc_file -verbose 1
+# A marker report after each pass shows where a slow run stands while it goes on.
+detailed_route -output_drc $drc_file -drc_report_iter_step 1 -verbose 1
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so there is nothing to repair. The

@@ -7,20 +7,27 @@ set abstract_dir $result_dir/abstract
 file mkdir $abstract_dir
 
 # CONSTRAINTS
-# The model is timed from the clock pin itself, since the top's tree drives it: the
-# functional SDC is copied without the clock's driving cell.
+# The model is timed from the clock pin itself, since the top's tree drives it, so the
+# functional SDC is copied without the clock's driving cell. scan_en is left free, so
+# that the model also has the shift arcs from scan_in and scan_en that the top's shift
+# mode times.
 set source [open $::env(FUNC_SDC)]
 set text [read $source]
 close $source
-set clock_driver "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \[get_ports $clock_port\]\n"
-set start [string first $clock_driver $text]
-if {$start < 0} {
-  puts "ERROR: $::env(FUNC_SDC) has no driving cell line for $clock_port"
-  exit 1
+set model_text $text
+foreach line [list \
+    "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \[get_ports $clock_port\]\n" \
+    "set_case_analysis 0 \[get_ports scan_en\]\n"] {
+  set start [string first $line $model_text]
+  if {$start < 0} {
+    puts "ERROR: $::env(FUNC_SDC) has no line [string trim $line]"
+    exit 1
+  }
+  set model_text [string replace $model_text $start [expr {$start + [string length $line] - 1}]]
 }
 set model_sdc $abstract_dir/cgra_tile.model.sdc
 set target [open $model_sdc w]
-puts -nonewline $target [string replace $text $start [expr {$start + [string length $clock_driver] - 1}]]
+puts -nonewline $target $model_text
 close $target
 
 # One corner in each session, so that no view takes another corner's delays. The loads

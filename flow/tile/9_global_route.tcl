@@ -26,6 +26,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "non-default rule taken off $rule_nets nets"
 
+# Access points are chosen for every pin first, as the detailed router will choose
+# them, so that the guides start where the router can reach the pins.
+pin_access
+
 set congestion_file $result_dir/reports/9_congestion.rpt
 global_route -congestion_report_file $congestion_file -verbose
 

@@ -11,6 +11,10 @@ TILE_RTL       ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile
 STAGE_TIMEOUT  ?= 3600
 ROUTE_TIMEOUT  ?= 10800
 TILE_CPUS      ?= 8-11
+# Detailed routing runs on eight threads of its own; the count is fixed so that a
+# rerun gives the same wires.
+ROUTE_THREADS  := 8
+ROUTE_CPUS     ?= 7-14
 
 TILE_ENV := RESULT_DIR=$(TILE_DIR) TILE_SETTINGS=$(TILE_SETTINGS) \
   FUNC_SDC=$(TILE_FUNC_SDC) SHIFT_SDC=$(TILE_SHIFT_SDC) \
@@ -78,10 +82,13 @@ $(TILE_STAMPS)/9_global_route.hash: FORCE $(TILE_STAMPS)/8_cts.hash
 	@$(STAMP) $@ flow/tile/9_global_route.tcl $(TILE_BACKEND) $(TILE_STAMPS)/8_cts.hash
 
 $(TILE_STAMPS)/10_route.hash: FORCE $(TILE_STAMPS)/9_global_route.hash
-	@$(STAMP) $@ flow/tile/10_route.tcl $(TILE_COMMON) $(TILE_STAMPS)/9_global_route.hash
+	@$(STAMP) $@ --text "$(ROUTE_THREADS)" flow/tile/10_route.tcl $(TILE_COMMON) $(TILE_STAMPS)/9_global_route.hash
 
-$(TILE_STAMPS)/11_final.hash: FORCE $(TILE_STAMPS)/10_route.hash
-	@$(STAMP) $@ flow/tile/11_final.tcl $(TILE_BACKEND) $(TILE_STAMPS)/10_route.hash
+$(TILE_STAMPS)/10_eco.hash: FORCE $(TILE_STAMPS)/10_route.hash
+	@$(STAMP) $@ --text "$(ROUTE_THREADS)" flow/tile/10_eco.tcl $(TILE_BACKEND) $(TILE_STAMPS)/10_route.hash
+
+$(TILE_STAMPS)/11_final.hash: FORCE $(TILE_STAMPS)/10_eco.hash
+	@$(STAMP) $@ flow/tile/11_final.tcl $(TILE_BACKEND) $(TILE_STAMPS)/10_eco.hash
 
 $(TILE_STAMPS)/11_gds.hash: FORCE $(TILE_STAMPS)/11_final.hash
 	@$(STAMP) $@ --text "$(TILE_LEFS) $(TILE_GDS)" flow/tile/gds.py flow/tile/route_image.py $(TILE_STAMPS)/11_final.hash
@@ -130,10 +137,20 @@ $(TILE_DIR)/9_global_route.odb: $(TILE_STAMPS)/9_global_route.hash | $(TILE_DIR)
 
 # Detailed routing takes over an hour on four threads.
 $(TILE_DIR)/10_route.odb: private STAGE_TIMEOUT := $(ROUTE_TIMEOUT)
+$(TILE_DIR)/10_route.odb: private TILE_CPUS := $(ROUTE_CPUS)
+$(TILE_DIR)/10_route.odb: private THREADS := $(ROUTE_THREADS)
 $(TILE_DIR)/10_route.odb: $(TILE_STAMPS)/10_route.hash | $(TILE_DIR)/9_global_route.odb
 	$(call run_stage,10_route,$(OPENROAD) flow/tile/10_route.tcl)
 
-$(TILE_DIR)/11_final.odb: $(TILE_STAMPS)/11_final.hash | $(TILE_DIR)/10_route.odb
+# The repair on extracted parasitics reroutes only the nets that it touched.
+$(TILE_DIR)/10_eco.odb: private STAGE_TIMEOUT := $(ROUTE_TIMEOUT)
+$(TILE_DIR)/10_eco.odb: private TILE_CPUS := $(ROUTE_CPUS)
+$(TILE_DIR)/10_eco.odb: private THREADS := $(ROUTE_THREADS)
+$(TILE_DIR)/10_eco.odb: $(TILE_STAMPS)/10_eco.hash | $(TILE_DIR)/10_route.odb
+	$(call run_stage,10_eco,$(OPENROAD) flow/tile/10_eco.tcl)
+	$(call check_sdc_matches,10_eco)
+
+$(TILE_DIR)/11_final.odb: $(TILE_STAMPS)/11_final.hash | $(TILE_DIR)/10_eco.odb
 	$(call run_stage,11_final,$(OPENROAD) flow/tile/11_final.tcl)
 	$(call check_sdc_matches,11_final)
 
@@ -151,7 +168,7 @@ $(TILE_DIR)/abstract/cgra_tile.lef: $(TILE_STAMPS)/12_abstract.hash | $(TILE_DIR
 
 # TARGETS
 .PHONY: tile tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-stitch tile-cts \
-  tile-global-route tile-route tile-final tile-gds tile-abstract tile-check-floorplan ci-tile clean-tile FORCE
+  tile-global-route tile-route tile-eco tile-final tile-gds tile-abstract tile-check-floorplan ci-tile clean-tile FORCE
 tile: tile-gds tile-abstract tile-check-floorplan
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
@@ -163,6 +180,7 @@ tile-stitch: $(TILE_DIR)/7_stitch.odb
 tile-cts: $(TILE_DIR)/8_cts.odb
 tile-global-route: $(TILE_DIR)/9_global_route.odb
 tile-route: $(TILE_DIR)/10_route.odb
+tile-eco: $(TILE_DIR)/10_eco.odb
 tile-final: $(TILE_DIR)/11_final.odb
 tile-gds: $(TILE_DIR)/11_final.gds
 tile-abstract: $(TILE_DIR)/abstract/cgra_tile.lef
