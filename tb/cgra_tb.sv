@@ -2098,6 +2098,16 @@ module cgra_tb;
       fail($sformatf("only %0d beats from the array with ALU 1 under test", out_beats[0] + out_beats[1] - beats_before));
     group_done("ALU 1 and a core reset in mid-run", group_errors);
 
+    group_errors = errors;
+    beats_before = out_beats[0] + out_beats[1];
+    array_phase(ARRAY_OPERANDS, 4);
+    wait_commit_clear();
+    core_cycles(100);
+    checks++;
+    if (out_beats[0] + out_beats[1] - beats_before < 50)
+      fail($sformatf("only %0d beats from the array with unit results as operands", out_beats[0] + out_beats[1] - beats_before));
+    group_done("MAC halves and memory reads as operands", group_errors);
+
     // Test mode: the reset pins act directly, bypassing their synchronizers.
     group_errors = errors;
     avoid_edges();

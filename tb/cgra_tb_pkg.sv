@@ -490,6 +490,7 @@ package cgra_tb_pkg;
   // test ALU with the word from the tile below it, and sends the sum up. The lane
   // words travel the other way along the same links.
   localparam int ARRAY_FILL    = 2;
+  localparam int ARRAY_OPERANDS = 3;
   localparam int ARRAY_LENGTH  = 72;
 
   function automatic int array_up(int tile);
@@ -519,6 +520,7 @@ package cgra_tb_pkg;
 
   // Phase 0 tests ALU 0 and folds with ALU 1, phase 1 the reverse, and the fill
   // phase writes every memory word and register entry with the constant first.
+  // The operands phase alternates the tested ALU from one context to the next.
   function automatic tile_ctx_t array_context(int tile, int phase, int j);
     /* verilator no_inline_task */
     tile_ctx_t c;
@@ -535,7 +537,7 @@ package cgra_tb_pkg;
     down = array_down(tile);
     lane = link_source(up);
     fold_b = (down == DIR_NONE) ? SRC_CONST : link_source(down);
-    test = (phase == 1) ? 1 : 0;
+    test = (phase == 1 || (phase == ARRAY_OPERANDS && j % 2 == 1)) ? 1 : 0;
     fold = 1 - test;
 
     // fold and lane forwarding
@@ -546,7 +548,7 @@ package cgra_tb_pkg;
         c.first[d] = 5'(lane);
       else
         c.first[d] = 5'(SRC_ALU0 + test);
-      c.second[d] = array_code(phase, j, 17);
+      c.second[d] = (phase == ARRAY_OPERANDS) ? 5'(SRC_NONE) : array_code(phase, j, 17);
     end
     c.sel[SNK_ALU0_A + 2 * fold] = 5'(SRC_ALU0 + test);
     c.sel[SNK_ALU0_B + 2 * fold] = 5'(fold_b);
@@ -569,6 +571,28 @@ package cgra_tb_pkg;
       else
         set_port(c, port, mode, (m * 11 + port * 8) % 32, 2 * ((m + port) % 8) + 1,
                  (m % 3 == 2) ? 7 : 31);
+    end
+
+    // MAC halves into the tested ALU, which MERGE keeps valid, so a bubble from MAC 0 shows
+    // the word that port B reads from memory 1. Memory 1 holds the constant, then its
+    // complement. Lane words are never bubbles here, so with ALU 0 under test MAC 0 takes
+    // port A of memory 0, which writes in context 0.
+    if (phase == ARRAY_OPERANDS) begin
+      c.constant = hash4(32'hA77A, phase, 0, 0)[15:0] ^ ((j / 2 % 2 == 1) ? 16'hFFFF : 16'h0000);
+      c.sel[SNK_MAC0_A] = 5'((test == 0) ? SRC_MEM0A : lane);
+      c.sel[SNK_MAC0_B] = 5'(SRC_RF0);
+      c.rf_read[0] = 5'((5 * j + 2) % 24);
+      c.mac_len[0] = 8'd3;
+      c.sel[SNK_MAC1_A] = 5'(SRC_MEM1B);
+      c.sel[SNK_MAC1_B] = 5'(SRC_CONST);
+      c.mac_load[1] = 1'b1;
+      c.sel[SNK_ALU0_A + 2 * test] = 5'((test == 1) ? SRC_MAC0_HI : SRC_MAC0_LO);
+      c.sel[SNK_ALU0_B + 2 * test] = 5'(SRC_MAC1_HI);
+      c.alu_op[test] = 4'(OP_MERGE);
+      c.sel[SNK_MEM1A] = 5'(SRC_CONST);
+      set_port(c, PORT_1A, MODE_WRITE, 0, 1, 31);
+      set_port(c, PORT_1B, MODE_READ, 0, 1, 31);
+      return c;
     end
 
     if (phase == ARRAY_FILL) begin
