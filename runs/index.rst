@@ -109,3 +109,33 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - -
      - -
+   * - `tile-grt-pin-access <tile-grt-pin-access.rst>`_
+     - cgra_tile
+     - global route, two repair rounds
+     - 0.0
+     - 0
+     - +5.1
+     - 0
+     - -
+     - 31,866
+     - 4,356
+   * - `tile-drt-clean <tile-drt-clean.rst>`_
+     - cgra_tile
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 31,866
+     - 4,356
+   * - `tile-eco-first <tile-eco-first.rst>`_
+     - cgra_tile
+     - extracted timing; repair rerouting stopped
+     - -33.8
+     - -
+     - +0.6
+     - -
+     - 1,257,642 at 60% of the pass, stopped
+     - 31,866
+     - 4,356
