@@ -31,6 +31,19 @@ or on an input it cannot read, and has been seen to fail on a bad input.
      - the same through the top's nine chains, with all 16 tile netlists
      - length and polarity from both stitching reports
      - a top database with one flop taken out of chain 3
+   * - ``check-flat-timing``
+     - setup at SS and hold at FF across the hierarchy, with the tile's final
+       netlist and SPEF in all 16 instances, and the worst setup slack at SS of
+       each register-file read and write port
+     - every slack non-negative, every net fully annotated
+     - a missing tile SPEF, and the negative slack of a placed top without its
+       clock tree
+   * - ``check-clock-skew``
+     - clock insertion delay at SS in the tile, in the top to the 16 tile clock
+       pins, and flat across the tiles
+     - none given by the specification, so only a missing input or figure
+       fails
+     - a missing tile SPEF
    * - ``check-vt-share``
      - SLVT cells in the tile, in the top and in the whole design
      - at most 32% of cells
@@ -59,6 +72,18 @@ scan flops have only an inverting output. The lockup latches add no cycle.
 The tile check runs in Icarus. The top check runs in Verilator, with the tile
 built once as a hierarchical block, because Icarus takes hours for the whole
 array. Verilator is two-state, so the top check cannot see an unknown value.
+
+Flat timing
+-----------
+
+The top is timed in OpenSTA in one session per corner, as in sign-off, with
+the tile's final netlist linked into all 16 instances, the top's SPEF, and the
+tile's SPEF read for each instance, under the top's functional constraints.
+A register-file read port is timed through the 16 nets that its multiplexer
+drives into the crossbar. A write port is timed into its data, address and
+valid registers and the enable of its clock gate. A net that crosses a tile
+pin is split between the two SPEF files, and OpenSTA annotates only the top's
+part, so the check also fails while any driver is partly annotated.
 
 Threshold-voltage mix
 ---------------------
