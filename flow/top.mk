@@ -4,7 +4,7 @@ endif
 
 TOP_DIR     ?= build/cgra_top
 TOP_RTL     ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-TOP_CPUS    ?= 4-7
+TOP_CPUS    ?= 3-6
 TOP_SYNTH_DELAY_PS ?= 1176
 
 TOP_LOGS    := $(TOP_DIR)/logs
@@ -48,7 +48,8 @@ define top_run
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-pins top-pdn top-scan top-place top-clean top-inputs
+.PHONY: top top-synth top-floorplan top-pins top-pdn top-scan top-place top-cts top-global-route top-route \
+  top-final top-gds top-clean top-inputs
 
 # Stamps are rewritten only when an input's content changes, so a stage
 # reruns exactly when one of its inputs has changed.
@@ -87,6 +88,59 @@ top-place: $(TOP_DIR)/reports/6_place.png
 
 $(TOP_DIR)/reports/6_place.png: $(TOP_DIR)/6_place.odb flow/top/image.py
 	$(call top_run,6_place_image,10m,$(PYTHON_EXE) flow/top/image.py $(TOP_DIR)/reports/6_place_cells.txt $@)
+
+# CLOCK TREE TO FINAL
+# These stages also hash their shared procedures and the SDC's helper for the mean
+# clock arrival.
+TOP_BACKEND := flow/top/backend.tcl /opt/signoff/sdc.tcl
+
+$(eval $(call top_stage,7_cts,$(TOP_DIR)/6_place.odb,$(TOP_BACKEND),1h))
+$(eval $(call top_stage,8_global_route,$(TOP_DIR)/7_cts.odb,$(TOP_BACKEND),2h))
+$(eval $(call top_stage,9_route,$(TOP_DIR)/8_global_route.odb,$(TOP_BACKEND),6h))
+$(eval $(call top_stage,10_final,$(TOP_DIR)/9_route.odb,$(TOP_BACKEND),1h))
+
+# Detailed routing runs on the tile's eight routing threads and cores.
+$(TOP_DIR)/9_route.odb: private TOP_CPUS := $(ROUTE_CPUS)
+$(TOP_DIR)/9_route.odb: private THREADS := $(ROUTE_THREADS)
+
+# A constraint that names nothing only warns in OpenSTA, so the logs are searched.
+TOP_CHECKED := 7_cts 8_global_route 9_route 10_final
+$(foreach stage,$(TOP_CHECKED),$(TOP_DIR)/$(stage).checked): $(TOP_DIR)/%.checked: $(TOP_DIR)/%.odb
+	@if grep -E 'STA-0(349|351|353|361|363|366)\]' $(TOP_LOGS)/$*.log; then \
+	  echo "cgra_top: a constraint in $* matches nothing"; exit 1; fi
+	@touch $@
+
+TOP_VIEWS := $(addprefix $(TOP_DIR)/,10_final.def 10_final.v 10_final.spef 10_final.sdc cgra_top.lef)
+$(TOP_VIEWS): $(TOP_DIR)/10_final.odb
+	@test -f $@ || { echo "cgra_top: 10_final did not write $@"; exit 1; }
+
+top-cts: $(TOP_DIR)/7_cts.checked
+top-global-route: $(TOP_DIR)/8_global_route.checked
+top-route: $(TOP_DIR)/9_route.checked
+top-final: $(TOP_DIR)/10_final.checked $(TOP_VIEWS)
+
+# GDS
+# The tile's GDS is a plain input, checked here and never made from here, for the
+# same reason as its abstract. The stamp hashes it, so a new tile GDS reruns the merge.
+TOP_TILE_GDS ?= build/cgra_tile/11_final.gds
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP_DIR)/10_gds.stamp: top-inputs $(TOP_DIR)/10_final.def
+	@test -f $(TOP_TILE_GDS) || { echo "cgra_top: the tile's GDS $(TOP_TILE_GDS) is missing; the tile flow writes it"; exit 1; }
+	@$(STAMP) $@ --text "$(TOP_LEFS) $(TOP_CELL_GDS)" $(TOP_DIR)/10_final.def $(TOP_TILE_GDS) $(TOP_TILE_LEF) \
+	  flow/top/gds.py flow/top/route_image.py
+
+$(TOP_DIR)/10_final.gds: $(TOP_DIR)/10_gds.stamp
+	$(call top_run,10_gds,30m,$(PYTHON_EXE) flow/top/gds.py $(TOP_DIR)/10_final.def \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_DIR)/10_final.partial.gds cgra_top $(TOP_TILE_GDS) $(TOP_LEFS) $(TOP_TILE_LEF) --gds $(TOP_CELL_GDS))
+	@mv $(TOP_DIR)/10_final.partial.gds $@
+	$(call top_run,10_image,10m,$(PYTHON_EXE) flow/top/route_image.py $@ $(TOP_DIR)/reports/10_final.png)
+
+top-gds: $(TOP_DIR)/10_final.gds
+
+top: top-gds top-final
 
 top-clean:
 	rm -rf $(TOP_DIR)

@@ -48,7 +48,7 @@ if {[llength $kept] != 4} {
 # SCAN PORTS
 # The netlist runs scan_in[c] straight into tile 2c and ties scan_out low.
 # The ends that do not depend on placement are joined now: scan_out[c] keeps
-# its port buffer, which takes the scan output of tile 2c+1, and the scan
+# its port buffer, which takes the gated scan output of tile 2c+1, and the scan
 # input of tile 2c waits on a net of its own for the chain's top flops. This
 # also keeps repair in global placement from buffering nets that the
 # stitching is about to change.
@@ -59,6 +59,13 @@ proc port_buffer {chain} {
   }
   [$driver getInst] findITerm A
 }
+
+# The tile's chain ends in a lockup latch that launches on the falling edge after
+# the tile's own insertion, so in functional mode it would miss the port's budget.
+# An AND with test_mode holds scan_out[c] low outside test, so the port carries
+# no functional path, and passes the chain in test.
+set scan_out_gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set test_mode [[$block findBTerm test_mode] getNet]
 
 for {set chain 0} {$chain < 8} {incr chain} {
   set first_tile [tile_number_inst [expr {2 * $chain}]]
@@ -75,7 +82,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   set buffer_input [port_buffer $chain]
   $buffer_input disconnect
-  $buffer_input connect [$tile_output getNet]
+  set gate [odb::dbInst_create $block $scan_out_gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect [$tile_output getNet]
+  [$gate findITerm B] connect $test_mode
+  [$gate findITerm Y] connect [odb::dbNet_create $block scan_out_gated_$chain]
+  $buffer_input connect [[$gate findITerm Y] getNet]
 }
 [port_buffer 8] disconnect
 
