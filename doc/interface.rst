@@ -867,6 +867,12 @@ in the same cycle.
   reset. A request that the core reset meets before its acknowledge is not
   acknowledged; it is carried out after the reset, if the requester still holds
   it. Its effect, if the core had already acted on it, is cleared by the reset.
+- A read that is still acknowledged after core_rst_n falls returns the core
+  side's held read data as the cfg side takes it. The core reset clears that
+  data to 0 at its first core_clk edge, the third rising edge after core_rst_n
+  falls, so such a read returns 0 when the cfg side takes the data after that
+  edge, whatever the register holds. csr_rdata changes only with csr_ack, also
+  while the core is in reset.
 - Each edge count above is one edge later when the first sample of a
   synchronizer is lost to metastability. Simulation has no metastability, so a
   testbench sees the counts as written.

@@ -1624,7 +1624,113 @@ module cgra_tb;
       fail("no beat accepted after the core reset");
     csr_expect("ID in the first access after a core reset", REG_ID, ID_VALUE);
     group_done("first access after a core reset", group_errors);
+
+    group_errors = errors;
+    read_reset_sweep();
+    group_done("core reset over a read of ID", group_errors);
     expect_equal("handshake edge violations", edge_violations, 0);
+  endtask
+
+  // READ MET BY THE CORE RESET
+  // csr_rdata loads at the cfg_clk edge that raises csr_ack. The core edges counted
+  // since core_rst_n fell are sampled at every cfg_clk edge and kept for that one.
+  int     edge_core_count = 0;
+  bit     edge_in_reset = 1'b0;
+  longint edge_ps = 0;
+  int     take_core_count = 0;
+  int     take_cfg_count = 0;
+  bit     take_in_reset = 1'b0;
+  longint take_ps = 0;
+  longint core_fall_ps = 0;
+  longint core_second_edge_ps = 0;
+
+  always @(posedge cfg_clk) begin
+    edge_core_count = core_fall_core_edges;
+    edge_in_reset = !core_rst_n;
+    edge_ps = now_ps();
+  end
+
+  always @(negedge cfg_clk)
+    if (dut_csr_ack === 1'b1) begin
+      take_core_count = edge_core_count;
+      take_cfg_count = core_fall_cfg_edges;
+      take_in_reset = edge_in_reset;
+      take_ps = edge_ps;
+    end
+
+  // csr_rdata holds between acknowledges
+  bit          read_sweep_active = 1'b0;
+  logic [31:0] held_rdata = '0;
+
+  always @(negedge cfg_clk) begin
+    if (read_sweep_active && edge_in_reset && dut_csr_ack !== 1'b1 && dut_csr_rdata !== held_rdata)
+      fail($sformatf("csr_rdata changed to 0x%0h without csr_ack at %0d ps, cfg edge %0d and %0d core edges after core_rst_n fell at %0d ps (second core edge %0d ps)",
+                     dut_csr_rdata, edge_ps, core_fall_cfg_edges, edge_core_count, core_fall_ps, core_second_edge_ps));
+    held_rdata = dut_csr_rdata;
+  end
+
+  always @(negedge core_rst_n)
+    core_fall_ps = now_ps();
+
+  always @(posedge core_clk)
+    if (!core_rst_n && core_fall_core_edges == 1)
+      core_second_edge_ps = now_ps();
+
+  // The fall moves 487 ps later each time, from 1.5 ns to 14.6 ns after csr_req rises.
+  // That spans every cfg_clk edge at which the read can still be acknowledged after
+  // the fall, and puts the fall in several phases of core_clk around each.
+  task automatic read_reset_sweep();
+    int taken_before_fall;
+    int taken_before_clear;
+    int taken_after_clear;
+    int taken_after_release;
+    taken_before_fall = 0;
+    taken_before_clear = 0;
+    taken_after_clear = 0;
+    taken_after_release = 0;
+    read_sweep_active = 1'b1;
+    for (int k = 0; k < 28; k++) begin
+      logic [31:0] value;
+      logic [31:0] want;
+      bit acknowledged;
+      cfg_cycles(3);
+      core_cycles(random_below(4));
+      fork
+        csr_access(1'b0, REG_ID, '0, value, acknowledged);
+        begin
+          wait (csr_req === 1'b1);
+          #((1500 + k * 487) * 1ps);
+          core_reset_pulse(CORE_RESET_MIN_NS);
+        end
+      join
+
+      // sort by where the cfg side took the data
+      want = ID_VALUE;
+      if (take_ps < core_fall_ps)
+        taken_before_fall++;
+      else if (!take_in_reset)
+        taken_after_release++;
+      else if (take_core_count < 3)
+        taken_before_clear++;
+      else begin
+        want = 32'h0;
+        taken_after_clear++;
+      end
+      checks++;
+      if (!acknowledged)
+        fail($sformatf("read of ID with the reset %0d ps after csr_req not acknowledged", 1500 + k * 487));
+      else if (value !== want)
+        fail($sformatf("ID read with the reset %0d ps after csr_req taken at %0d ps, cfg edge %0d and %0d core edges after core_rst_n fell at %0d ps (second core edge %0d ps): got 0x%0h, expected 0x%0h",
+                       1500 + k * 487, take_ps, take_cfg_count, take_core_count, core_fall_ps, core_second_edge_ps, value, want));
+    end
+    read_sweep_active = 1'b0;
+    $display("NOTE ID reads taken before the core reset %0d, before its third core edge %0d, after it %0d, after the release %0d",
+             taken_before_fall, taken_before_clear, taken_after_clear, taken_after_release);
+
+    // both outcomes of the window must have been reached
+    checks++;
+    if (taken_before_clear == 0 || taken_after_clear == 0)
+      fail("the sweep missed part of the window in which a read is acknowledged after the core reset");
   endtask
 
   task automatic check_either(string what, logic [15:0] address, logic [31:0] old_value, logic [31:0] new_value);

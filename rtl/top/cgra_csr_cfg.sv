@@ -83,9 +83,10 @@ module cgra_csr_cfg (
   // READ DATA
   logic rdata_clk;
 
+  // Read data loads only with the acknowledge, so it holds while the core is in reset.
   cgra_clock_gate u_gate_rdata (
     .clk         (cfg_clk),
-    .enable      (cfg_reset | complete),
+    .enable      (cfg_reset | (complete & ~core_in_reset)),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
