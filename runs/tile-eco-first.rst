@@ -23,8 +23,11 @@ router then ran in a session of its own, and its marker count climbed to
 1,257,642 at 60% of the first pass, all small M3 markers of single nets, so it
 was stopped. The cause is in the database: every one of the 31,337 routed nets
 still held its global-route guides, so the router routed every net again on top
-of its own wires. Clearing the guides of the routed nets leaves 467 nets with
-guides, the ones that the repair touched and their neighbours.
+of its own wires. Clearing the guides of the routed nets left 467 nets with
+guides, the ones that the repair touched and their neighbours, but a second
+trial with the guides cleared climbed to 786,353 markers at 30% of the first
+pass, of the same kind. So the guides are not the whole cause, and the cause
+is still open.
 
 .. list-table::
    :header-rows: 1
