@@ -139,3 +139,23 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 1,257,642 at 60% of the pass, stopped
      - 31,866
      - 4,356
+   * - `tile-signoff-first <tile-signoff-first.rst>`_
+     - cgra_tile
+     - sign-off run, both modes, all corners
+     - -33.8
+     - -460
+     - +0.6
+     - -
+     - 0 (sign-off DRC)
+     - 31,866
+     - 4,325
+   * - `top-route-first <top-route-first.rst>`_
+     - cgra_top
+     - detailed route on the placed tile's views
+     - +121.2 at global route
+     - -
+     - +5.0
+     - 0
+     - 0
+     - 17,238
+     - -
