@@ -450,6 +450,10 @@ module cgra_tb;
   longint      window_to = -1;
   bit          workload_checking = 1'b0;
 
+  // No beat is collected before the power-on reset has acted, because the start state
+  // is random and a beat of it can transfer at the first two core edges.
+  bit          collect_outputs = 1'b0;
+
   initial
     for (int k = 0; k < 2; k++) begin
       out_ready_pct[k] = 100;
@@ -473,7 +477,7 @@ module cgra_tb;
         if (workload_checking)
           check_workload_beat(k, out_data_seen[k], out_last_seen[k]);
       end
-      out_valid_seen[k] = (dut_out_tvalid[k] === 1'b1);
+      out_valid_seen[k] = collect_outputs && (dut_out_tvalid[k] === 1'b1);
       out_data_seen[k] = dut_out_tdata[k];
       out_last_seen[k] = dut_out_tlast[k];
       out_tready[k] = (out_ready_pct[k] >= 100) || (random_below(100) < out_ready_pct[k]);
@@ -685,6 +689,7 @@ module cgra_tb;
     core_cycles(16);
     judge_core = 1'b1;
     judge_cfg = 1'b1;
+    collect_outputs = 1'b1;
     #(0.3ns);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
