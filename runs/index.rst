@@ -159,3 +159,23 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 0
      - 17,238
      - -
+   * - `top-route-second <top-route-second.rst>`_
+     - cgra_top
+     - detailed route on the routed tile's views
+     - +104.6 at global route
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 16,084
+     - 2,388
+   * - `top-signoff-first <top-signoff-first.rst>`_
+     - cgra_top
+     - sign-off run, both modes, all corners
+     - met
+     - 0
+     - -3.6
+     - -
+     - see record
+     - 16,084
+     - 2,388

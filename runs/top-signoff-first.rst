@@ -1,0 +1,31 @@
+top-signoff-first: first full sign-off run of the top
+=====================================================
+
+``signoff run signoff/cgra_top.toml --record`` on the final database and GDS of
+top-route-second, with the tile as a macro given by its LEF, its GDS and its
+Liberty views at SS, TT and FF, in both modes. Placement, the power grid, IR
+drop, routing, LVS, crossings, structure, bench, coverage and gate-level
+simulation passed. The misses::
+
+  FAIL  slack    hold/func/FF: -0.003582 ns, gen_in[3].u_in_adapter.link_valid/QN
+                 to u_tile_x1_y4/link_e_in_valid; 6 of 7882 endpoints miss, by 0.01332 ns in all
+  FAIL  electrical  slew/func/SS: 23 pins over; worst u_dist_group4.cell_1/Y 0.3835 ns
+  FAIL  clocks   port_skew/func/SS/core_clk: 0.0997 ns (at most 0.0588),
+                 u_out_adapter1.count[2]/CLK at 0.5127, mean 0.6124; 34 of 2123 port registers over
+                 slew/func/TT: 226.91 ps (at most 60), scan_lockup_1/CLK; 5 of 3132 pins over
+  FAIL  equiv    macros: 8 of 1920 macro inputs differ from the synthesised netlist:
+                 u_tile_x2_y2/scan_in[0], u_tile_x2_y1/scan_in[0], ...
+
+The hold misses are link hops from the inbound adapters into the tiles, timed
+through the tile's Liberty view, and are within the 4 to 6 ps that flat timing
+is known to differ from a view. The port-register skew comes from the top's own
+registers, whose clock arrivals spread over about 200 ps on the second root,
+against the 5% of the period that the port budget allows. The lockup latches
+hang at the end of that root with long leaves, which gives their clock slew.
+
+Equivalence and the RTL comparison fail only on the tiles' scan_in pins: the
+RTL joins scan_in[c] straight to tile 2c, and the scan stage puts the top's
+flops and a lockup latch in between. ``[[inserted]]`` accepts only ports of the
+final netlist (a trial with the tile pins listed stopped with "matches no port
+of the final netlist"), so these stand as ``tool:`` rows, with the top's scan
+shift check in their place.
