@@ -17,9 +17,10 @@ simulation passed. The misses::
                  u_tile_x2_y2/scan_in[0], u_tile_x2_y1/scan_in[0], ...
 
 The hold misses are link hops from the inbound adapters into the tiles, timed
-through the tile's Liberty view, and are within the 4 to 6 ps that flat timing
-is known to differ from a view. The port-register skew comes from the top's own
-registers, whose clock arrivals spread over about 200 ps on the second root,
+through the tile's Liberty view. The top's hold repair worked to 5 ps of margin
+on the global routes, and the extracted routes took up to 8.6 ps of it. The
+port-register skew comes from the top's own registers, whose clock arrivals
+spread over about 200 ps on the second root,
 against the 5% of the period that the port budget allows. The lockup latches
 hang at the end of that root with long leaves, which gives their clock slew.
 
