@@ -1244,7 +1244,41 @@ module cgra_tb;
     in2 = test_words(4, 3);
     run_case("entry set-up", c0, pass_ctx(1), test_words(4, 1), in2, dont_care(0), checked(in2));
 
+    // port B writes word 21 while port A reads word 5, and register read port 2
+    // feeds MAC 1; MAC 0's high half reaches the shifter through the crossbar
+    begin
+      tile_ctx_t c2;
+      word_q shifter_in;
+      c0 = '0;
+      c0.constant = ~constant;
+      c0.sel[SNK_MEM0B] = 5'(SRC_CONST);
+      set_port(c0, PORT_0B, MODE_WRITE, 21, 0, 0);
+      set_port(c0, PORT_0A, MODE_READ, 5, 0, 0);
+      c0.sel[SNK_ALU0_A] = 5'(SRC_MEM0A);
+      c0.sel[SNK_ALU0_B] = 5'(unit_in(0));
+      c0.alu_op[0] = 4'(OP_XOR);
+      c0.rf_read[2] = 5'd3;
+      c0.sel[SNK_MAC1_A] = 5'(SRC_RF0 + 2);
+      c0.sel[SNK_MAC1_B] = 5'(SRC_ALU0);
+      c0.mac_load[1] = 1'b1;
+      c0.first[unit_out(0)] = 5'(SRC_MAC1_LO);
+      c2 = '0;
+      c2.sel[SNK_MAC0_A] = 5'(unit_in(1));
+      c2.sel[SNK_MAC0_B] = 5'(SRC_CONST);
+      c2.mac_load[0] = 1'b1;
+      c2.sel[SNK_SHF_LO] = 5'(SRC_MAC0_HI);
+      c2.first[unit_out(1)] = 5'(SRC_SHIFTER);
+      in0 = test_words(16, 21);
+      shifter_in = test_words(16, 60);
+      want.delete();
+      foreach (in0[j])
+        want.push_back({1'b1, constant ^ in0[j]});
+      run_case("port B beside a stored word", c0, c2, in0, shifter_in, want, checked(shifter_in));
+    end
+    group_done("stored words beside other writes", group_errors);
+
     // both memory ports on one address at one edge: port A kept
+    group_errors = errors;
     c0 = '0;
     c0.sel[SNK_ALU0_A] = 5'(unit_in(0));
     c0.sel[SNK_MEM0A] = 5'(unit_in(0));
@@ -1367,6 +1401,25 @@ module cgra_tb;
     want_q want2;
     int lengths [3] = '{0, 1, 2};
     unit_lanes();
+
+    // second select of a south link, and first selects left at their reset value
+    // This case runs first, because (3,2) must keep word 0x03 as reset left it: its
+    // south output then stays idle although its west input carries the lane.
+    group_errors = errors;
+    for (int t = 0; t < 16; t++)
+      contexts[t] = idle_ctx();
+    contexts[UNIT0].second[DIR_S] = 5'(link_source(DIR_N));
+    contexts[UNIT0].first[DIR_E] = 5'(link_source(DIR_N));
+    contexts[UNIT0].first[DIR_N] = 5'(link_source(DIR_S));
+    contexts[tile_number(2, 1)].first[DIR_N] = 5'(link_source(DIR_N));
+    contexts[tile_number(3, 1)].first[DIR_N] = 5'(link_source(DIR_N));
+    contexts[tile_number(3, 2)].second[DIR_N] = 5'(link_source(DIR_S));
+    contexts[UNIT2] = pass_ctx(1);
+    in0 = test_words(20, 35);
+    in2 = test_words(8, 36);
+    run_case_contexts("south second select", contexts, in0, in2, checked(in0), checked(in2));
+    group_done("second select and reset selects", group_errors);
+
     for (int r = 0; r < 3; r++) begin
       group_errors = errors;
       for (int t = 0; t < 16; t++)
