@@ -28,8 +28,16 @@ with every outbound word four words late.
 Bench, coverage and mutants failed in this run for a reason outside the tile:
 the run read a testbench whose new reset_core check was still being written.
 That check found a fault in the register port, fixed at the top in the same
-session, and these items are to be taken again with the finished testbench.
-The record item failed because ``runs/signoff.csv`` had no row yet.
+session. The gate-level failures came from the bench, which took a beat that
+the outbound adapter may hand over from its random start state before the
+reset acts (Medlar-CGRA interface, Core reset), and are fixed there.
+
+The run was then repeated on the same layout with ``--record``, which wrote
+``runs/signoff.csv``. Bench, coverage and gate-level simulation passed, and
+the tile's own mutation run caught 25 of 30 (83.3%, against 85%). Five new
+bench cases in the collisions and links runs kill the five survivors, and a
+mutants run of the tile then caught 30 of 30. Setup, slew and clock slew read
+as before.
 
 .. list-table::
    :header-rows: 1
@@ -49,4 +57,6 @@ The record item failed because ``runs/signoff.csv`` had no row yet.
    * - Clock slew at TT
      - 25 pins over 60 ps
    * - Gate-level simulation
-     - 18 of 24 items
+     - 18 of 24 items, then all after the bench fix
+   * - Mutants of the tile
+     - 25 of 30 in the repeated run, 30 of 30 with the new cases
