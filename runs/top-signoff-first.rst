@@ -24,6 +24,20 @@ spread over about 200 ps on the second root,
 against the 5% of the period that the port budget allows. The lockup latches
 hang at the end of that root with long leaves, which gives their clock slew.
 
+DRC (on 383 of the 1,911 windows that the deck drew) found one rule that stock
+blocks do not break::
+
+  FAIL  drc      rule/V6.S.1-2-3: 28812 of 'Min. spacing between V6 : 45nm'
+                 at (193.64, 343.71) in cgra_top ...
+
+The markers lie in the top's own grid: the connection from the M2 rails to the
+M7 straps over the channels ends in V6 arrays whose cuts stand 34 nm apart
+(``via6_7_544_36_1_8_66_66``). The tiles' connection from their M6 pins to the
+M7 straps already had a 78 nm cut pitch and is clean. The rail connection now
+gets the same pitch, which gives 46 nm in a trial of the grid stage; the top
+has not been rebuilt with it yet. The levels item failed because no passing run
+of the tile has judged its GDS.
+
 Equivalence and the RTL comparison fail only on the tiles' scan_in pins: the
 RTL joins scan_in[c] straight to tile 2c, and the scan stage puts the top's
 flops and a lockup latch in between. ``[[inserted]]`` accepts only ports of the

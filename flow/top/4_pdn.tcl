@@ -48,9 +48,11 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
-# pdngen's default cut arrays break the V8 spacing rule.
+# The stack from the rails to the M7 straps ends in a V6 array, whose default cuts
+# stand 34 nm apart against the 45 nm of the V6 spacing rule.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
+# pdngen's default cut arrays break the V8 spacing rule.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # TILE GRID
