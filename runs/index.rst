@@ -176,6 +176,6 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 0
      - -3.6
      - -
-     - see record
+     - 28,812 (V6 spacing, in 383 of 1,911 windows)
      - 16,084
      - 2,388
