@@ -67,3 +67,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 64.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 188800.0
