@@ -320,6 +320,189 @@ if {$unmatched} {
   pass "$pairs link pin pairs between neighbouring tiles face each other"
 }
 
+# SCAN CHAINS
+# Chain c enters at scan_in[c] straight into tile 2c, runs through the four chains
+# of tiles 2c and 2c+1 and then through the top's own scan flops to the gate ahead of
+# the scan_out[c] port buffer. Chain 8 runs through the cfg_clk flops alone. Buffers
+# and inverters on the way are followed. Every scan flop of the top is on exactly one
+# chain, no chain ends on a synchronizer's first stage, and the core chains take
+# equal pieces of the top's flops, so their lengths differ by less than eight.
+proc tile_number {number} {
+  if {$number < 12} {
+    return "u_tile_x[expr {$number % 4}]_y[expr {$number / 4}]"
+  }
+  return "u_tile_x[expr {($number - 12) % 2}]_y[expr {3 + ($number - 12) / 2}]"
+}
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# The scan inputs and ports that a net reaches through repeaters, each as a kind,
+# a name and, for a flop, its instance.
+proc scan_sinks {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      lappend found [list flop [$inst getName] $inst]
+    } elseif {$master eq "cgra_tile" && [string match scan_in* $pin]} {
+      lappend found [list tile "[$inst getName]/$pin"]
+    } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+      lappend found [list gate [$inst getName]]
+    } elseif {[is_repeater $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[scan_sinks [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc describe {sinks} {
+  if {![llength [join $sinks]]} {
+    return "nothing"
+  }
+  join [lmap sink [lrange $sinks 0 3] { lrange $sink 0 1 }] ", "
+}
+
+proc net_of_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  $iterm getNet
+}
+
+# Follows the top's flops from a net to the first sink that is not a flop, and
+# returns it with the flops passed.
+proc follow_flops {net chain} {
+  global on_chain
+  set flops {}
+  while {1} {
+    set sinks [scan_sinks $net]
+    if {[llength $sinks] != 1} {
+      miss "chain $chain: [llength $sinks] scan inputs on one net after [llength $flops] top flops ([describe $sinks])"
+      return [list {} $flops]
+    }
+    lassign [lindex $sinks 0] kind name object
+    if {$kind ne "flop"} {
+      return [list [lindex $sinks 0] $flops]
+    }
+    if {[info exists on_chain($name)]} {
+      miss "chain $chain: flop $name is already on chain $on_chain($name)"
+      return [list {} $flops]
+    }
+    set on_chain($name) $chain
+    lappend flops $object
+    set net [net_of_pin $object QN]
+    if {$net eq ""} {
+      miss "chain $chain: flop $name drives no net"
+      return [list {} $flops]
+    }
+  }
+}
+
+set tile_block [open_block $tile_db]
+set tile_flops 0
+foreach inst [$tile_block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr tile_flops
+  }
+}
+
+array set on_chain {}
+set chain_misses $misses
+set core_lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set first [tile_number [expr {2 * $chain}]]
+  set last [tile_number [expr {2 * $chain + 1}]]
+  set sinks [scan_sinks [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  if {$sinks ne [list [list tile "$first/scan_in\[0\]"]]} {
+    miss "chain $chain: scan_in\[$chain\] reaches [describe $sinks], not $first scan_in\[0\] alone"
+    continue
+  }
+  set steps {}
+  foreach name [list $first $last] {
+    foreach k {0 1 2} {
+      lappend steps $name $k $name [expr {$k + 1}]
+    }
+  }
+  lappend steps $first 3 $last 0
+  set broken 0
+  foreach {from k to next} $steps {
+    set net [net_of_pin [$block findInst $from] "scan_out\[$k\]"]
+    set sinks [expr {$net eq "" ? {} : [scan_sinks $net]}]
+    if {$sinks ne [list [list tile "$to/scan_in\[$next\]"]]} {
+      miss "chain $chain: $from scan_out\[$k\] reaches [describe $sinks], not $to scan_in\[$next\] alone"
+      set broken 1
+    }
+  }
+  set net [net_of_pin [$block findInst $last] "scan_out\[3\]"]
+  if {$broken || $net eq ""} {
+    miss "chain $chain: no chain from $last scan_out\[3\]"
+    continue
+  }
+  lassign [follow_flops $net $chain] end flops
+  if {$end ne [list gate scan_out_gate_$chain]} {
+    miss "chain $chain: the top's flops end at [describe [list $end]], not at scan_out_gate_$chain"
+    continue
+  }
+  set gate_net [net_of_pin [$block findInst scan_out_gate_$chain] Y]
+  if {$gate_net eq "" || [scan_sinks $gate_net] ne [list [list port "scan_out\[$chain\]"]]} {
+    miss "chain $chain: scan_out_gate_$chain does not reach scan_out\[$chain\] alone"
+    continue
+  }
+  if {![llength $flops]} {
+    miss "chain $chain: no top flop"
+    continue
+  }
+  if {[string match *sync*stage1* [[lindex $flops end] getName]]} {
+    miss "chain $chain ends on a synchronizer's first stage, [[lindex $flops end] getName]"
+  }
+  set length [expr {[llength $flops] + 2 * $tile_flops}]
+  lappend core_lengths $length
+  pass "chain $chain: scan_in\[$chain\], $first, $last, [llength $flops] top flops, scan_out\[$chain\]: $length flops"
+}
+
+lassign [follow_flops [[$block findBTerm "scan_in\[8\]"] getNet] 8] end flops
+if {$end ne [list port "scan_out\[8\]"]} {
+  miss "chain 8: the cfg_clk flops end at [describe [list $end]], not at scan_out\[8\]"
+} elseif {[string match *sync*stage1* [[lindex $flops end] getName]]} {
+  miss "chain 8 ends on a synchronizer's first stage, [[lindex $flops end] getName]"
+} else {
+  pass "chain 8: scan_in\[8\], [llength $flops] top flops, scan_out\[8\]"
+}
+
+set top_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr top_flops
+  }
+}
+if {[array size on_chain] != $top_flops} {
+  miss "[array size on_chain] of the top's $top_flops scan flops are on a chain"
+}
+if {[llength $core_lengths] == 8} {
+  set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+  if {$spread >= 8} {
+    miss "core chain lengths differ by $spread flops ([join $core_lengths {, }])"
+  }
+}
+if {$misses == $chain_misses} {
+  pass "9 scan chains hold all $top_flops scan flops of the top, core chains $tile_flops flops in each tile"
+}
+
 if {$misses} {
   puts "FLOORPLAN TOP CHECK FAILED: $misses misses"
   exit 1

@@ -55,20 +55,20 @@ lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 TMPDIR=/tmp timeout 600 yosys -q -s "$out/cells.ys" > "$out/cells.log" 2>&1 || { tail "$out/cells.log"; fail "no cell models"; }
 
 # CHAIN LENGTHS
-# Chain c runs through the top's own flops, a lockup latch and then the four chains of
-# each of its two tiles. The latches add no shift cycle.
+# Chain c runs through the four chains of each of its two tiles and then through the
+# top's own flops. The tiles' lockup latches add no shift cycle, and the top has none.
 tile_total=$(sed -n 's/^chain [0-3]: \([0-9]*\) flops.*/\1/p' "$tile_report" | awk '{ sum += $1; n++ } END { if (n == 4) print sum }')
 [ -n "$tile_total" ] || fail "$tile_report does not give four tile chains"
-lengths=$(sed -n 's/^chain \([0-7]\): *\([0-9]*\) top flops, lockup latch, u_tile_[^,]*, u_tile_[^,]*,.*/\1 \2/p' "$top_report" |
+lengths=$(sed -n 's/^chain \([0-7]\): u_tile_[^,]*, u_tile_[^,]*, *\([0-9]*\) top flops,.*/\1 \2/p' "$top_report" |
   awk -v tile="$tile_total" '{ printf "+length%d=%d ", $1, $2 + 2 * tile }')
 chain8=$(sed -n 's/^chain 8: *\([0-9]*\) cfg_clk flops.*/+length8=\1/p' "$top_report")
 [ "$(echo "$lengths" | wc -w)" -eq 8 ] && [ -n "$chain8" ] || fail "$top_report does not give nine chains"
 lengths="$lengths$chain8"
 echo "tile chains $tile_total flops, expected $lengths" > "$out/lengths.txt"
 
-top_latches=$(grep -c '^ *DLL[A-Za-z0-9_]* scan_lockup_[0-7] ' "$out/top.v" || true)
+top_latches=$(grep -c '^ *DLL[A-Za-z0-9_]* ' "$out/top.v" || true)
 tile_latches=$(grep -c '^ *DLL[A-Za-z0-9_]* scan_lockup_[0-3] ' "$out/tile.v" || true)
-[ "$top_latches" -eq 8 ] && [ "$tile_latches" -eq 4 ] ||
+[ "$top_latches" -eq 0 ] && [ "$tile_latches" -eq 4 ] ||
   fail "lockup latches: $top_latches in the top, $tile_latches in the tile"
 
 # BUILD

@@ -46,12 +46,10 @@ if {[llength $kept] != 4} {
 }
 
 # SCAN PORTS
-# The netlist runs scan_in[c] straight into tile 2c and ties scan_out low.
-# The ends that do not depend on placement are joined now: scan_out[c] keeps
-# its port buffer, which takes the gated scan output of tile 2c+1, and the scan
-# input of tile 2c waits on a net of its own for the chain's top flops. This
-# also keeps repair in global placement from buffering nets that the
-# stitching is about to change.
+# scan_in[c] stays on tile 2c exactly as the netlist has it. The scan output of tile
+# 2c+1 and the gate ahead of the scan_out[c] port buffer get nets of their own now,
+# and the chain's top flops join them once they are placed. Left apart until then,
+# neither net is buffered by repair in global placement.
 proc port_buffer {chain} {
   set driver [[[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -60,21 +58,17 @@ proc port_buffer {chain} {
   [$driver getInst] findITerm A
 }
 
-# The tile's chain ends in a lockup latch that launches on the falling edge after
-# the tile's own insertion, so in functional mode it would miss the port's budget.
-# An AND with test_mode holds scan_out[c] low outside test, so the port carries
-# no functional path, and passes the chain in test.
+# A chain's last flop is a functional register, and the netlist ties scan_out low.
+# An AND with test_mode holds scan_out[c] low outside test, so the port carries no
+# functional path, and passes the chain in test.
 set scan_out_gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set test_mode [[$block findBTerm test_mode] getNet]
 
 for {set chain 0} {$chain < 8} {incr chain} {
   set first_tile [tile_number_inst [expr {2 * $chain}]]
-  set tile_input [$first_tile findITerm "scan_in\[0\]"]
-  if {[$tile_input getNet] ne [[$block findBTerm "scan_in\[$chain\]"] getNet]} {
+  if {[[$first_tile findITerm "scan_in\[0\]"] getNet] ne [[$block findBTerm "scan_in\[$chain\]"] getNet]} {
     error "scan_in\[$chain\] does not reach [$first_tile getName] as the netlist should"
   }
-  $tile_input disconnect
-  $tile_input connect [odb::dbNet_create $block scan_head_$chain]
 
   set tile_output [[tile_number_inst [expr {2 * $chain + 1}]] findITerm "scan_out\[3\]"]
   if {[$tile_output getNet] eq "NULL"} {
@@ -83,7 +77,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set buffer_input [port_buffer $chain]
   $buffer_input disconnect
   set gate [odb::dbInst_create $block $scan_out_gate_master scan_out_gate_$chain]
-  [$gate findITerm A] connect [$tile_output getNet]
+  [$gate findITerm A] connect [odb::dbNet_create $block scan_end_$chain]
   [$gate findITerm B] connect $test_mode
   [$gate findITerm Y] connect [odb::dbNet_create $block scan_out_gated_$chain]
   $buffer_input connect [[$gate findITerm Y] getNet]

@@ -27,14 +27,17 @@ foreach region [$block getRegions] {
 }
 
 # SCAN CHAINS
-# Chain c runs from scan_in[c] through the top's own core_clk flops nearest
-# tiles 2c and 2c+1, then through the four chains of each of those tiles, and
-# the last tile's scan_out[3] drives scan_out[c]. The flops are cut into eight
-# equal pieces along a serpentine from the south edge, and piece c goes to
-# chain c, whose tiles are numbered from the south as well. Within a piece the
-# order is a nearest-neighbour walk that ends at the first tile's scan input.
-# Chain 8 holds the cfg_clk flops. No chain ends on a synchronizer's first
-# stage.
+# Chain c runs from scan_in[c] through the four chains of tiles 2c and 2c+1, as the
+# netlist joins them, then through the top's own core_clk flops nearest those tiles,
+# and the last of them drives the scan_out[c] gate. The flops are cut into eight
+# equal pieces along a serpentine from the south edge, and piece c goes to chain c,
+# whose tiles are numbered from the south as well. Within a piece the order is a
+# nearest-neighbour walk from the last tile's scan output. Chain 8 holds the cfg_clk
+# flops. No chain ends on a synchronizer's first stage.
+#
+# Each tile chain ends in a lockup latch, which hands its bit to the top's first flop
+# half a cycle later whatever the skew between the tile and the top's registers, so
+# the top adds no latch of its own.
 proc scan_flops {clock} {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
@@ -117,41 +120,31 @@ for {set piece 0} {$piece < 8} {incr piece} {
   lappend pieces [lrange $ordered [expr {$piece * $length}] [expr {($piece + 1) * $length - 1}]]
 }
 
-set clock_net [[$block findBTerm core_clk] getNet]
-set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 set file [open $report_dir/6_place_scan.rpt w]
 for {set chain 0} {$chain < 8} {incr chain} {
   set first_tile [tile_number_inst [expr {2 * $chain}]]
-  set tile_input [$first_tile findITerm "scan_in\[0\]"]
-  set pin [$tile_input getBBox]
-  set entry [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [$pin yMin]]
-  set flops [end_off_synchronizer [walk_to [lindex $pieces $chain] $entry]]
+  set last_tile [tile_number_inst [expr {2 * $chain + 1}]]
+  set tile_output [$last_tile findITerm "scan_out\[3\]"]
+  set pin [$tile_output getBBox]
+  set start [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [$pin yMin]]
+  set flops [end_off_synchronizer [lreverse [walk_to [lindex $pieces $chain] $start]]]
 
-  set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set head [$tile_input getNet]
-  if {[$head getName] ne "scan_head_$chain" || [$head getFirstOutput] ne "NULL"} {
-    error "[$first_tile getName] scan_in\[0\] is not on the net that the scan stage left for chain $chain"
+  set gate_input [[$block findInst scan_out_gate_$chain] findITerm A]
+  set previous [$tile_output getNet]
+  set end [$gate_input getNet]
+  if {$previous eq "NULL" || [llength [$previous getITerms]] != 1 || [$end getName] ne "scan_end_$chain" || [llength [$end getITerms]] != 1} {
+    error "chain $chain: [$last_tile getName] scan_out\[3\] or scan_out_gate_$chain is not on the net that the scan stage left"
   }
-
-  set previous $scan_in
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [net_of [$inst findITerm QN] scan_top_[$inst getId]]
   }
+  $gate_input disconnect
+  odb::dbNet_destroy $end
+  $gate_input connect $previous
 
-  # The top's flops and the tile may be clocked up to a whole insertion delay
-  # apart, so a latch open while the clock is low hands the bit on half a
-  # cycle later, which holds at the tile's first flop whatever the skew.
-  set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
-  [$latch findITerm D] connect $previous
-  [$latch findITerm CLK] connect $clock_net
-  [$latch findITerm Q] connect $head
-  $latch setLocation [lindex $entry 0] [expr {[lindex $entry 1] - [ord::microns_to_dbu 2]}]
-  $latch setPlacementStatus PLACED
-
-  set last_tile [tile_number_inst [expr {2 * $chain + 1}]]
-  puts $file [format "chain %d: %4d top flops, lockup latch, %s, %s, last top flop %s" $chain [llength $flops] \
-    [$first_tile getName] [$last_tile getName] [[lindex $flops end] getName]]
+  puts $file [format "chain %d: %s, %s, %4d top flops, first top flop %s, last top flop %s" $chain \
+    [$first_tile getName] [$last_tile getName] [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
 
 set scan_in_pin [[lindex [[$block findBTerm "scan_in\[8\]"] getBPins] 0] getBBox]
@@ -225,7 +218,7 @@ set units {
   inbound {gen_in*}
   outbound {u_out_adapter*}
   register_port {u_csr_cfg.* u_cfg_reset_sync.*}
-  scan {scan_lockup_*}
+  scan {scan_out_gate_*}
 }
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set map [open $report_dir/6_place_cells.txt w]
