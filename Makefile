@@ -6,6 +6,7 @@ include flow/tile/tile.mk
 -include flow/top.mk
 -include scripts/timing.mk
 -include scripts/structure.mk
+-include scripts/handoff.mk
 
 all: tile
 

@@ -1,0 +1,460 @@
+Medlar-CGRA integration notes
+=============================
+
+``cgra_top`` is the SoC's array block. It holds 16 instances of the hardened
+tile ``cgra_tile`` in an L, with the register port, the context sequencer and
+six 64-bit AXI4-Stream adapters in the channels between them. It is built on ASAP7
+for core_clk at 850 MHz and cfg_clk at 250 MHz. The feature-map buffer
+partition sits in the notch of the L and is not part of the block. Ports,
+registers and cycle behaviour are given in *Medlar-CGRA interface*, and the
+derivations behind the figures below in *Medlar-CGRA plan*.
+
+Figures come from the final database of run top-route-second and its sign-off
+run top-signoff-first unless a row names another run.
+
+Views
+-----
+
+``make handoff`` collects the views into ``build/handoff`` with a manifest
+that gives, for each file, what wrote it, its size and its SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Views
+   * - cgra_tile
+     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for func and
+       shift
+   * - cgra_top
+     - GDS, LEF, netlist, SPEF, SDC for func and shift
+
+The kit has one set of extraction rules, so each level has one SPEF, which
+serves all three corners. The SDC files are the committed constraints as read
+on the final database and written back by OpenROAD. Their port delays name the
+register nearest the mean clock arrival as reference pin, and their times are
+in ps. The top's netlist instantiates the tile, which is timed either by its
+Liberty views or by its own netlist and SPEF in every instance.
+
+Outline
+-------
+
+The die is the bounding box of the L, 386.748 x 488.160 um with its origin at
+the south-west corner. The notch is its north-east corner from
+(199.368, 298.080) um to the die's corner, 187.380 x 190.080 um. Inside the
+box the notch holds a placement blockage and an obstruction on every routing
+and cut layer, and no cell or wire of the block.
+
+Note that the LEF gives the whole bounding box as the macro's size and
+obstructs every layer over it, the notch included. A placer that honours the
+LEF will not put the buffer partition into the notch, so the SoC floorplan
+must treat the notch as free by hand until the LEF carries the L (see Open
+items).
+
+Tiles sit on a pitch of 96.660 x 97.200 um, all R0, with channels of 11.988 um
+between columns and 10.800 um between rows. Routing uses M2 to M7. M8 and M9
+carry only the power mesh.
+
+Pins
+----
+
+The six stream ports sit on the notch's two inner edges, in front of the
+adapters that serve them. Each port has 67 pins: tdata[0] to tdata[63], then
+tvalid, tlast and tready, at a pitch of 0.384 um. Bits run west to east on the
+south edge and south to north on the west edge. Each pin is a 0.024 x 0.240 um
+rectangle that ends on the notch edge.
+
+.. list-table:: Stream ports on the notch edges
+   :header-rows: 1
+
+   * - Port
+     - Notch edge
+     - Layer
+     - Span along the edge (um)
+     - Link it serves
+   * - axis_in0
+     - south, y = 298.080
+     - M5
+     - x 229.020 to 254.364
+     - north link input of tile (2,2)
+   * - axis_out0
+     - south, y = 298.080
+     - M5
+     - x 277.356 to 302.700
+     - north link outputs of tiles (2,2) and (3,2)
+   * - axis_in1
+     - south, y = 298.080
+     - M5
+     - x 325.692 to 351.036
+     - north link input of tile (3,2)
+   * - axis_in2
+     - west, x = 199.368
+     - M4
+     - y 328.572 to 353.916
+     - east link input of tile (1,3)
+   * - axis_out1
+     - west, x = 199.368
+     - M4
+     - y 377.196 to 402.540
+     - east link outputs of tiles (1,3) and (1,4)
+   * - axis_in3
+     - west, x = 199.368
+     - M4
+     - y 425.772 to 451.116
+     - east link input of tile (1,4)
+
+The register port, both clocks, both resets and the test pins are on the die's
+south edge on M5, between x = 148.572 and 238.044 um, at the foot of the
+channel between tile columns 1 and 2. The pin placer orders them within that
+span.
+
+.. list-table:: South edge pins
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Span in x (um)
+   * - core_clk
+     - 1
+     - 150.492
+   * - cfg_clk
+     - 1
+     - 175.068
+   * - core_rst_n, cfg_rst_n
+     - 2
+     - 202.716, 193.500
+   * - csr_req, csr_we, csr_ack
+     - 3
+     - 185.820, 201.564, 192.732
+   * - csr_addr[15:0]
+     - 16
+     - 188.124 to 210.012
+   * - csr_wdata[31:0]
+     - 32
+     - 175.452 to 210.780
+   * - csr_rdata[31:0]
+     - 32
+     - 179.292 to 211.164
+   * - test_mode, scan_en
+     - 2
+     - 207.708, 150.876
+   * - scan_in[8:0]
+     - 9
+     - 148.572 to 238.044
+   * - scan_out[8:0]
+     - 9
+     - 183.516 to 211.548
+
+Buffer partition ports
+----------------------
+
+The stream ports are timed against a neighbour that abuts the notch edge. The
+top gives each port an input and an output delay of 420 ps on core_clk, and a
+minimum of 0, counted from the mean clock arrival at the top's own registers
+(*Medlar-CGRA plan*, Top, Port budgets). The register port gets 2.2 ns on
+cfg_clk, because the control fabric that drives it is across the die.
+
+.. list-table:: Port budgets, func mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, max and min
+     - Inside the top
+     - Drive and load assumed
+   * - axis_in<k>_tdata, _tvalid, _tlast, axis_out<k>_tready
+     - core_clk
+     - 420 ps, 0 ps
+     - 1,176 - 420 - 35 = 721 ps
+     - BUFx4_ASAP7_75t_R
+   * - axis_in<k>_tready, axis_out<k>_tdata, _tvalid, _tlast
+     - core_clk
+     - 420 ps, 0 ps
+     - 721 ps
+     - 5 fF
+   * - csr_req, csr_we, csr_addr, csr_wdata
+     - cfg_clk
+     - 2.2 ns, 0 ns
+     - 4,000 - 2,200 - 120 = 1,680 ps
+     - BUFx4_ASAP7_75t_R
+   * - csr_ack, csr_rdata
+     - cfg_clk
+     - 2.2 ns, 0 ns
+     - 1,680 ps
+     - 10 fF
+
+The buffer partition must provide:
+
+- every stream input launched from a register on core_clk, so that it
+  settles within 420 ps of the edge and changes no earlier than the edge
+  itself, both taken at the top's mean clock arrival
+- a register for every stream output, whose wire, setup and clock skew
+  together fit in 420 ps, with its hold met at 0 ps
+- its core_clk balanced to the mean arrival at the top's registers, because
+  both budgets count from it (see Clocks)
+- drivers at least as strong as BUFx4_ASAP7_75t_R, and at most 5 fF on each
+  of the block's stream outputs, pin and wire together
+
+It may expect:
+
+- each stream input to go straight into the FIFO of the adapter beside its
+  pins, and each output to come from a register, with tready and tvalid gated
+  only by the core reset
+- tready and tvalid to change only at a core_clk edge, also into and out of a
+  reset
+- the buffering of *Medlar-CGRA plan*, Stream buffers: with D_IN = 4 beats, a
+  freed beat slot may take up to six cycles to refill without a stall
+
+The control fabric's side of the register port is alike: its inputs are
+registered at the south edge in the cfg side of the port, and csr_ack and
+csr_rdata come from registers there. The fabric must launch within 2.2 ns and
+capture with 2.2 ns of route and setup on cfg_clk, counted from the mean
+arrival at the top's cfg_clk registers.
+
+In shift mode every port gets 4.0 ns of the 10 ns period.
+
+Power
+-----
+
+The tile has M1 and M2 rails, M5 and M6 straps and its supply pins on M6. The
+top lands M7 straps on the tiles' M6 pins and on its own rails in the
+channels, and adds a mesh of M8 straps running east-west and M9 straps running
+north-south. On each layer a VDD and a VSS strap, 1.6 um wide with 1.6 um
+between them, repeat every 25 um. The SoC is to feed M9 at bumps, which we
+take on a 50 um pitch for analysis, one of each supply every 50 um along a
+strap. There is no other supply and no level shifter. The supply is 0.63 V at
+SS, 0.70 V at TT and 0.77 V at FF.
+
+Static IR drop is held within 3% of the supply on each rail, from M9 down to
+the cells. The budget is split between the levels, because their drops add,
+with 1% in the tile and 2% in the top (7 mV and 14 mV at 0.70 V).
+
+.. list-table:: Static IR drop at TT, throughput workload
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Supplies in the analysis
+     - Run
+   * - cgra_tile
+     - 1%
+     - 0.18%
+     - 0.18%
+     - ideal at the tile's M6 pins
+     - tile-signoff-first
+   * - cgra_top
+     - 2%
+     - 1.15%
+     - 1.27%
+     - ideal at the 32 M8 pin shapes on the die's west and east edges
+     - top-signoff-first
+
+Note that the top's figure is not yet the bump-fed analysis that the budget
+assumes. The sign-off run took its supplies at the block's supply pins, which
+are the M8 straps where they meet the die's west and east edges. The top's drop with
+sources at 50 um bumps on M9 is still open. The top's analysis also draws no
+current for the tiles, because the tile's Liberty views carry no power and the
+sign-off run was given no power figure for them. It counts the top's own
+3.5 mW alone, against 4.3 mW for each of the 16 tiles (tile-signoff-first), so
+the top's figure is far from the drop that the tiles' current through its
+grid will add.
+
+Clocks
+------
+
+core_clk (1.176 ns) drives the 16 tiles, the adapters, the sequencer, the
+loader and the core side of the register port. cfg_clk (4.0 ns) drives only
+the cfg side of the register port. Both enter on the south edge. The top
+builds a balanced tree from its core_clk pin to the 16 tile clock pins and
+balances its own registers to the tiles' insertion delay, so that a path
+between the top and a tile sees the same skew as a hop between tiles.
+
+.. list-table:: Insertion delay from the top's clock pins
+   :header-rows: 1
+
+   * - Clock and sinks
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Run
+   * - core_clk, mean over the top's registers
+     - 612.4
+     - 469.2
+     - 389.1
+     - top-signoff-first
+   * - cfg_clk, mean over the top's registers
+     - 113.4
+     - 82.9
+     - 66.1
+     - top-signoff-first
+   * - core_clk, the 16 tile clock pins
+     - 406.9 to 427.0
+     -
+     -
+     - ``make check-clock-skew`` on top-route-second
+   * - core_clk, the top's own registers
+     - 549.0 to 708.1
+     -
+     -
+     - ``make check-clock-skew`` on top-route-second
+   * - core_clk, every tile register, flat
+     - 589.6 to 743.7
+     -
+     -
+     - ``make check-clock-skew`` on top-route-second
+
+The sign-off means are taken midway between the early and late arrival at each
+register, and the port budgets count from them. The ``check-clock-skew`` rows
+are late arrivals with the 5% derate.
+
+The two clocks are asynchronous. They meet only in the register port, which crosses by a four-phase
+handshake with a two-flop synchronizer on each flag, while address, data and
+read data stay in their registers (*Medlar-CGRA interface*, Register port).
+The block's SDC bounds every path between the clocks to one core_clk period,
+without clock latency and without a hold check. SoC timing must keep those
+exceptions and must not time the clocks as related.
+
+Resets
+------
+
+core_rst_n and cfg_rst_n are low-active and may be asserted and released at
+any time. Each passes a two-flop synchronizer in its own clock domain, for
+assertion and release. Both clocks must run while either reset is low. There
+is no required order between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it resets
+     - Minimum length and sequence
+   * - core_rst_n
+     - the whole core domain: every tile, the sequencer, the loader, the
+       adapters with their FIFOs, and the core side of the register port
+     - *Medlar-CGRA interface*, Core reset, derived in *Medlar-CGRA plan*,
+       Resets
+   * - cfg_rst_n
+     - the cfg side of the register port alone, while the array runs on
+     - *Medlar-CGRA interface*, Register port reset, derived in
+       *Medlar-CGRA plan*, Resets
+
+The ports' behaviour during and right after each reset (tready, tvalid and
+csr_ack held low, a request met by either reset, the first access after the
+release) is given in those sections and in *Medlar-CGRA interface*,
+Collisions and ordering. After a core reset no context runs and every lane and
+stream is disabled, so the array stays stalled until software has written
+CTRL, loaded a context and committed it (*Medlar-CGRA interface*, Context
+sequencer).
+
+With test_mode high the synchronizers are bypassed and both reset pins act
+directly. In functional operation test_mode and scan_en must be held low.
+
+Scan
+----
+
+Every flop is on a scan chain except the reset synchronizers. The block has
+nine chains, and no chain mixes clocks. Chains 0 to 7 run on core_clk, each
+through the four chains of two neighbouring tiles and the top's flops nearest
+them. Chain 8 holds the cfg_clk flops of the register port. Each tile chain
+ends in a lockup latch that is transparent while the clock is low.
+
+.. list-table:: Scan chains (``make check-scan-top`` on top-route-second)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Tiles, in the address map's numbering
+     - Flops
+     - scan_out against scan_in
+   * - c = 0 to 6
+     - core_clk
+     - 2c and 2c + 1
+     - 6,968 each
+     - true
+   * - 7
+     - core_clk
+     - 14 and 15, at (0,4) and (1,4)
+     - 6,961
+     - inverted
+   * - 8
+     - cfg_clk
+     -
+     - 87
+     - inverted
+
+For a shift, hold test_mode and scan_en high and run both clocks at 10 ns
+(100 MHz). scan_en is also the test enable of every clock gate. The scan
+flops have only an inverting output, so a chain with an odd number of
+inversions returns its stream inverted, as listed. scan_out[0] to
+scan_out[7] are gated by test_mode and stay low in functional operation.
+scan_out[8] follows the last flop of chain 8 in every mode. The block is signed off in
+func and shift mode only. There is no capture-mode SDC and no pattern set.
+
+Open items
+----------
+
+The design is not signed off. These items stand in ``signoff/pending`` with
+their figures, and the views carry them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Item
+     - Figure
+     - Run
+   * - cgra_tile
+     - setup at SS
+     - -33.8 ps on 29 endpoints, TNS -460 ps
+     - tile-signoff-first
+   * - cgra_tile
+     - slew, data pins
+     - 39 pins over 320 ps at SS, worst 383 ps
+     - tile-signoff-first
+   * - cgra_tile
+     - clock slew at TT
+     - 25 pins over 60 ps, worst 124 ps
+     - tile-signoff-first
+   * - cgra_top
+     - hold at FF
+     - -3.6 ps on 6 link endpoints from the inbound adapters into the tiles
+     - top-signoff-first
+   * - cgra_top
+     - slew, data pins
+     - 23 pins over 320 ps at SS, worst 384 ps
+     - top-signoff-first
+   * - cgra_top
+     - port-register skew at SS
+     - 99.7 ps against 58.8 ps, worst in outbound adapter 1
+     - top-signoff-first
+   * - cgra_top
+     - clock slew at the lockup latches, TT
+     - 227 ps against 60 ps
+     - top-signoff-first
+   * - cgra_top
+     - DRC, V6 spacing in the top's grid
+     - 28,812 markers, fixed in the grid stage and not yet rebuilt
+     - top-signoff-first
+   * - cgra_top
+     - equivalence and RTL comparison
+     - the 8 tile scan inputs that the scan stitching rewires
+     - top-signoff-first
+   * - both
+     - flat timing, register-file read ports at SS
+     - -11.4 to -33.6 ps, with nets across tile pins only partly annotated
+     - ``make check-flat-timing``
+
+The port-register skew bears on the buffer partition directly: until it is
+closed, some of the top's stream registers are clocked up to 99.7 ps away from
+the mean arrival that the 420 ps budget counts from.
+
+Beyond those rows, the views themselves have these gaps:
+
+- The top's LEF obstructs the notch and gives its size as the bounding box.
+- The top's LEF has supply pins only where the grid meets the die's edge, on
+  M1, M2 and M8. It shows none of the M9 straps that the bumps are to land on,
+  so bump placement must read the M9 straps from the DEF or the GDS.
+- The top's IR drop has not been analysed with sources at the bumps, nor with
+  the tiles' current through the top's grid (see Power).
