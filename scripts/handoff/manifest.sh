@@ -110,8 +110,8 @@ fi
   echo "Medlar-CGRA hand-off views"
   echo
   echo "Collected by make handoff on $(date -u '+%Y-%m-%d %H:%M UTC') from commit $commit ($tree)."
-  echo "make rebuilds a view whose scripts or inputs have changed, so the views follow this"
-  echo "commit unless make was told to keep an output as it stood (make -o)."
+  echo "make brings every source up to date with this checkout before it is collected, unless"
+  echo "it was told to keep one as it stood (make -o), so each source is listed with its time."
   echo "Pins, budgets, power, clocks, resets and scan: Medlar-CGRA integration notes."
   echo
   echo "Parasitics"
@@ -137,7 +137,7 @@ fi
     echo "$name"
     echo "  what:    $what"
     echo "  written: $writer"
-    echo "  from:    $source"
+    echo "  from:    $source, written $(date -u -r "$source" '+%Y-%m-%d %H:%M UTC')"
     echo "  size:    $(wc -c < "$folder/$name") bytes"
     echo "  sha256:  $(sha256sum "$folder/$name" | cut -d' ' -f1)"
   done
