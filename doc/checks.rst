@@ -184,8 +184,8 @@ These parts are not covered, or only in part:
   that meets the simulator's random state is the power-on reset, which holds
   both pins for 16 core cycles (about 19 ns). The reset of minimum length at
   the start of ``+test=reset_core`` follows it, so it starts from the reset
-  state with 20 cycles of stream input that the disabled lanes ignore. Neither reset
-  alone is applied to a random state.
+  state with 20 cycles of stream input that the disabled lanes ignore. Neither
+  reset alone is applied to a random state.
 - The pulses of ``+test=reset_core``, ``reset_cfg`` and ``reset_both`` last
   16.0 to 16.4 ns, because the release is moved clear of both clocks' edges.
   Some of them span one cfg_clk edge more than the minimum.

@@ -3,8 +3,8 @@ Medlar-CGRA integration notes
 
 ``cgra_top`` is the SoC's array block. It holds 16 instances of the hardened
 tile ``cgra_tile`` in an L, with the register port, the context sequencer and
-six 64-bit AXI4-Stream adapters in the channels between them. It is built on ASAP7
-for core_clk at 850 MHz and cfg_clk at 250 MHz. The feature-map buffer
+six 64-bit AXI4-Stream adapters in the channels between them. It is built on
+ASAP7 for core_clk at 850 MHz and cfg_clk at 250 MHz. The feature-map buffer
 partition sits in the notch of the L and is not part of the block. Ports,
 registers and cycle behaviour are given in *Medlar-CGRA interface*, and the
 derivations behind the figures below in *Medlar-CGRA plan*.
@@ -46,7 +46,7 @@ box the notch holds a placement blockage and an obstruction on every routing
 and cut layer, and no cell or wire of the block.
 
 Note that the LEF gives the whole bounding box as the macro's size and
-obstructs every layer over it, the notch included. A placer that honours the
+obstructs every layer over it, the notch included. A placer that honors the
 LEF will not put the buffer partition into the notch, so the SoC floorplan
 must treat the notch as free by hand until the LEF carries the L (see Open
 items).
@@ -148,7 +148,7 @@ span.
 Buffer partition ports
 ----------------------
 
-The stream ports are timed against a neighbour that abuts the notch edge. The
+The stream ports are timed against a neighbor that abuts the notch edge. The
 top gives each port an input and an output delay of 420 ps on core_clk, and a
 minimum of 0, counted from the mean clock arrival at the top's own registers
 (*Medlar-CGRA plan*, Top, Port budgets). The register port gets 2.2 ns on
@@ -253,13 +253,13 @@ with 1% in the tile and 2% in the top (7 mV and 14 mV at 0.70 V).
 
 Note that the top's figure is not yet the bump-fed analysis that the budget
 assumes. The sign-off run took its supplies at the block's supply pins, which
-are the M8 straps where they meet the die's west and east edges. The top's drop with
-sources at 50 um bumps on M9 is still open. The top's analysis also draws no
-current for the tiles, because the tile's Liberty views carry no power and the
-sign-off run was given no power figure for them. It counts the top's own
+are the M8 straps where they meet the die's west and east edges. The top's drop
+with sources at 50 um bumps on M9 is still open. The top's analysis also draws
+no current for the tiles, because the tile's Liberty views carry no power and
+the sign-off run was given no power figure for them. It counts the top's own
 3.5 mW alone, against 4.3 mW for each of the 16 tiles (tile-signoff-first), so
-the top's figure is far from the drop that the tiles' current through its
-grid will add.
+the top's figure is far from the drop that the tiles' current through its grid
+will add.
 
 Clocks
 ------
@@ -309,12 +309,12 @@ The sign-off means are taken midway between the early and late arrival at each
 register, and the port budgets count from them. The ``check-clock-skew`` rows
 are late arrivals with the 5% derate.
 
-The two clocks are asynchronous. They meet only in the register port, which crosses by a four-phase
-handshake with a two-flop synchronizer on each flag, while address, data and
-read data stay in their registers (*Medlar-CGRA interface*, Register port).
-The block's SDC bounds every path between the clocks to one core_clk period,
-without clock latency and without a hold check. SoC timing must keep those
-exceptions and must not time the clocks as related.
+The two clocks are asynchronous. They meet only in the register port, which
+crosses by a four-phase handshake with a two-flop synchronizer on each flag,
+while address, data and read data stay in their registers (*Medlar-CGRA
+interface*, Register port). The block's SDC bounds every path between the
+clocks to one core_clk period, without clock latency and without a hold check.
+SoC timing must keep those exceptions and must not time the clocks as related.
 
 Resets
 ------
@@ -356,7 +356,7 @@ Scan
 
 Every flop is on a scan chain except the reset synchronizers. The block has
 nine chains, and no chain mixes clocks. Chains 0 to 7 run on core_clk, each
-through the four chains of two neighbouring tiles and the top's flops nearest
+through the four chains of two neighboring tiles and the top's flops nearest
 them. Chain 8 holds the cfg_clk flops of the register port. Each tile chain
 ends in a lockup latch that is transparent while the clock is low.
 
@@ -384,13 +384,13 @@ ends in a lockup latch that is transparent while the clock is low.
      - 87
      - inverted
 
-For a shift, hold test_mode and scan_en high and run both clocks at 10 ns
-(100 MHz). scan_en is also the test enable of every clock gate. The scan
-flops have only an inverting output, so a chain with an odd number of
-inversions returns its stream inverted, as listed. scan_out[0] to
-scan_out[7] are gated by test_mode and stay low in functional operation.
-scan_out[8] follows the last flop of chain 8 in every mode. The block is signed off in
-func and shift mode only. There is no capture-mode SDC and no pattern set.
+For a shift, hold test_mode and scan_en high and run both clocks at 10 ns (100
+MHz). scan_en is also the test enable of every clock gate. The scan flops have
+only an inverting output, so a chain with an odd number of inversions returns
+its stream inverted, as listed. scan_out[0] to scan_out[7] are gated by
+test_mode and stay low in functional operation. scan_out[8] follows the last
+flop of chain 8 in every mode. The block is signed off in func and shift mode
+only. There is no capture-mode SDC and no pattern set.
 
 Open items
 ----------
@@ -456,5 +456,5 @@ Beyond those rows, the views themselves have these gaps:
 - The top's LEF has supply pins only where the grid meets the die's edge, on
   M1, M2 and M8. It shows none of the M9 straps that the bumps are to land on,
   so bump placement must read the M9 straps from the DEF or the GDS.
-- The top's IR drop has not been analysed with sources at the bumps, nor with
+- The top's IR drop has not been analyzed with sources at the bumps, nor with
   the tiles' current through the top's grid (see Power).
