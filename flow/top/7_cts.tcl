@@ -102,13 +102,38 @@ foreach row {0 1 2 3 4} {
 }
 
 # TOP REGISTER ROOT
-# The top's own registers, clock gates and lockup latches hang on a second root
-# at the hub, which is delayed once the trees are built.
+# The top's own registers and clock gates hang on a second root at the hub, which
+# is delayed once the trees are built.
 set top_root [add_clock_buffer clock_top $tree_buffer $hub_net $hub_x $hub_y]
+
+# UNIT BRANCHES
+# Each unit of the top gets a branch of its own from that root, so that its
+# registers can be delayed as one. The stream adapters hold nearly every register
+# on a port path, and those must stay within 5% of the period of the mean arrival.
+# Within a branch the clock gates and the ungated registers are on separate nets,
+# because a gate and the tree behind it put an adapter's registers 70 to 95 ps after
+# its ungated ones at SS. Branch buffers start at the hub, and the tree builder takes each net
+# from there to its sinks. The units are listed with the shared procedures.
+set unit_sinks {}
 foreach iterm $sinks {
-  if {[[[$iterm getInst] getMaster] getName] ne "cgra_tile"} {
-    $iterm disconnect
-    $iterm connect $top_root
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "cgra_tile"} continue
+  set kind [expr {[string match ICG* $master] ? "gates" : "flops"}]
+  dict lappend unit_sinks "[unit_of [$inst getName]] $kind" $iterm
+}
+
+set branch_nets {}
+dict for {unit prefixes} $units {
+  set unit_net [add_clock_buffer clock_$unit $tree_buffer $top_root $hub_x $hub_y]
+  foreach kind {gates flops} {
+    if {![dict exists $unit_sinks "$unit $kind"]} continue
+    set net [add_clock_buffer clock_${unit}_$kind $tree_buffer $unit_net $hub_x $hub_y]
+    foreach iterm [dict get $unit_sinks "$unit $kind"] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    dict set branch_nets $unit $kind $net
   }
 }
 
@@ -125,7 +150,12 @@ proc gated_nets {net} {
   return $found
 }
 set cfg_net [[$block findBTerm cfg_clk] getNet]
-set tree_nets [list $top_root {*}[gated_nets $top_root] $cfg_net {*}[gated_nets $cfg_net]]
+set tree_nets [list $cfg_net {*}[gated_nets $cfg_net]]
+dict for {unit nets} $branch_nets {
+  dict for {kind net} $nets {
+    lappend tree_nets $net {*}[gated_nets $net]
+  }
+}
 
 # REGISTER TREES
 # The platform takes clock wires at 51 ohm/um. The trees are routed on M4 and
@@ -150,7 +180,7 @@ estimate_parasitics -placement
 
 # ROW TUNING
 # The rows nearer the hub are delayed to the latest row at SS by buffers in
-# front of their row buffer, and the last of them is sized to trim the rest.
+# front of their row buffer.
 set pad_sizes {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 proc row_pins {row} {
   lmap column {0 1 2 3} {
@@ -160,47 +190,140 @@ proc row_pins {row} {
   }
 }
 
-proc pad_to {inst pins target name} {
+# Delays the clock input of each job's instance by buffers in front of it, until the
+# mean arrival of the job's pins at SS is within half a pad of its target, and sizes
+# the last pad to trim the rest. A job is {instance pins target name}. The jobs are
+# padded side by side, so that each step costs one timing update. Returns the number
+# of pads of each job.
+proc pad_together {jobs} {
+  set step 20.0                       ;# about one BUFx12f pad at SS, refined once pads are in
   set pads {}
-  set arrival [mean_arrival $pins ss]
-  set step 20.0                       ;# about one BUFx12f pad at SS, refined once one is in
-  while {$target - $arrival > $step / 2} {
-    lappend pads [add_clock_pad $inst BUFx12f_ASAP7_75t_L ${name}_[llength $pads]]
+  foreach job $jobs {
+    dict set pads [lindex $job 3] {}
+  }
+  set arrivals [lmap job $jobs { mean_arrival [lindex $job 1] ss }]
+  for {set round 0} {$round < 5} {incr round} {
+    set counts {}
+    foreach job $jobs arrival $arrivals {
+      lassign $job inst pins target name
+      set count [expr {max(0, int(round(($target - $arrival) / $step)))}]
+      for {set i 0} {$i < $count} {incr i} {
+        dict lappend pads $name [add_clock_pad $inst BUFx12f_ASAP7_75t_L ${name}_[llength [dict get $pads $name]]]
+      }
+      lappend counts $count
+    }
+    if {![tcl::mathop::+ {*}$counts]} break
     estimate_parasitics -placement
-    set previous $arrival
-    set arrival [mean_arrival $pins ss]
-    set step [expr {$arrival - $previous}]
-    if {$step <= 0} {
-      error "$name: a pad buffer did not delay [$inst getName]"
+    set previous $arrivals
+    set arrivals [lmap job $jobs { mean_arrival [lindex $job 1] ss }]
+    set steps {}
+    foreach job $jobs count $counts before $previous after $arrivals {
+      if {!$count} continue
+      set delay [expr {($after - $before) / $count}]
+      if {$delay <= 0} {
+        error "[lindex $job 3]: pad buffers did not delay [[lindex $job 0] getName]"
+      }
+      lappend steps $delay
+    }
+    set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+  }
+
+  set padded {}
+  foreach job $jobs {
+    if {[llength [dict get $pads [lindex $job 3]]]} {
+      lappend padded $job
     }
   }
-  if {[llength $pads]} {
-    set last [lindex $pads end]
+  if {[llength $padded]} {
     set best {}
     foreach size $::pad_sizes {
-      $last swapMaster [[ord::get_db] findMaster $size]
+      foreach job $padded {
+        [lindex [dict get $pads [lindex $job 3]] end] swapMaster [[ord::get_db] findMaster $size]
+      }
       estimate_parasitics -placement
-      set miss [expr {abs($target - [mean_arrival $pins ss])}]
-      if {$best eq "" || $miss < [lindex $best 1]} {
-        set best [list $size $miss]
+      foreach job $padded {
+        lassign $job inst pins target name
+        set miss [expr {abs($target - [mean_arrival $pins ss])}]
+        if {![dict exists $best $name] || $miss < [lindex [dict get $best $name] 1]} {
+          dict set best $name [list $size $miss]
+        }
       }
     }
-    $last swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    foreach job $padded {
+      set name [lindex $job 3]
+      [lindex [dict get $pads $name] end] swapMaster [[ord::get_db] findMaster [lindex [dict get $best $name] 0]]
+    }
     estimate_parasitics -placement
   }
-  return [llength $pads]
+  dict map {name list} $pads { llength $list }
 }
 
 set target 0
 foreach row {0 1 2 3 4} {
-  set target [expr {max($target, [mean_arrival [row_pins $row] ss])}]
+  set before($row) [mean_arrival [row_pins $row] ss]
+  set target [expr {max($target, $before($row))}]
 }
+set counts [pad_together [lmap row {0 1 2 3 4} {
+  list [$block findInst clock_row_$row] [row_pins $row] $target clock_row_${row}_pad
+}]]
 set file [open $report_dir/7_cts_rows.rpt w]
 foreach row {0 1 2 3 4} {
-  set before [mean_arrival [row_pins $row] ss]
-  set count [pad_to [$block findInst clock_row_$row] [row_pins $row] $target clock_row_${row}_pad]
-  puts $file [format "row %d: %5.1f ps before, %d pad buffers, %5.1f ps after at SS" $row $before $count \
-    [mean_arrival [row_pins $row] ss]]
+  puts $file [format "row %d: %5.1f ps before, %d pad buffers, %5.1f ps after at SS" $row $before($row) \
+    [dict get $counts clock_row_${row}_pad] [mean_arrival [row_pins $row] ss]]
+}
+close $file
+
+# BRANCH BALANCE
+# The ungated registers of each unit are delayed to the mean arrival of its gated
+# ones at SS, and then every unit to the latest unit.
+set ungated {}
+dict for {key iterms} $unit_sinks {
+  if {[lindex $key 1] ne "flops"} continue
+  foreach iterm $iterms {
+    dict set ungated [string map {\\ {}} [[$iterm getInst] getName]] 1
+  }
+}
+set unit_pins {}
+foreach pin [top_clock_pins] {
+  set name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+  dict lappend unit_pins "[unit_of $name] [expr {[dict exists $ungated $name] ? "flops" : "gates"}]" $pin
+}
+
+set jobs {}
+foreach unit [dict keys $units] {
+  if {![dict exists $unit_pins "$unit gates"] || ![dict exists $unit_pins "$unit flops"]} continue
+  set gated [mean_arrival [dict get $unit_pins "$unit gates"] ss]
+  set plain [mean_arrival [dict get $unit_pins "$unit flops"] ss]
+  set file [open $report_dir/7_cts_rows.rpt a]
+  puts $file [format "%s: gated registers %5.1f ps, ungated %5.1f ps at SS" $unit $gated $plain]
+  close $file
+  if {$plain < $gated} {
+    lappend jobs [list [$block findInst clock_${unit}_flops] [dict get $unit_pins "$unit flops"] $gated clock_${unit}_flops_pad]
+  } else {
+    lappend jobs [list [$block findInst clock_${unit}_gates] [dict get $unit_pins "$unit gates"] $plain clock_${unit}_gates_pad]
+  }
+}
+pad_together $jobs
+
+set target 0
+foreach unit [dict keys $units] {
+  set pins($unit) {}
+  foreach kind {gates flops} {
+    if {[dict exists $unit_pins "$unit $kind"]} {
+      lappend pins($unit) {*}[dict get $unit_pins "$unit $kind"]
+    }
+  }
+  set before($unit) [mean_arrival $pins($unit) ss]
+  set target [expr {max($target, $before($unit))}]
+}
+set counts [pad_together [lmap unit [dict keys $units] {
+  list [$block findInst clock_$unit] $pins($unit) $target clock_${unit}_pad
+}]]
+set file [open $report_dir/7_cts_rows.rpt a]
+foreach unit [dict keys $units] {
+  lassign [dict get [arrival_spread $pins($unit)] ss] low mean high
+  puts $file [format "%s: %5.1f ps before, %d pad buffers, %5.1f ps after at SS, from %5.1f to %5.1f ps" $unit \
+    $before($unit) [dict get $counts clock_${unit}_pad] $mean $low $high]
 }
 close $file
 
@@ -212,7 +335,7 @@ set tile_insertion [tile_insertion $::env(TILE_LIB_SS)]
 set tile_arrival [mean_arrival [tile_clock_pins] ss]
 set top_target [expr {$tile_arrival + $tile_insertion}]
 set top_before [mean_arrival [top_clock_pins] ss]
-set count [pad_to [$block findInst clock_top] [top_clock_pins] $top_target clock_top_pad]
+set count [dict get [pad_together [list [list [$block findInst clock_top] [top_clock_pins] $top_target clock_top_pad]]] clock_top_pad]
 detailed_placement
 estimate_parasitics -placement
 set file [open $report_dir/7_cts_rows.rpt a]
@@ -231,9 +354,8 @@ estimate_parasitics -placement
 report_timing_summary "before repair"
 
 # TIMING REPAIR
-# Setup at SS and hold at both corners. The tiles' views come from a tile that is
-# timed alone, so hold keeps a small margin for what flat timing adds.
-repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100
+# Setup at SS and hold at both corners, with the margin across tile pins.
+repair_timing_with_tile_margin -setup_margin 0 -hold_margin 5 -repair_tns 100
 detailed_placement
 check_placement -verbose
 global_connect

@@ -18,6 +18,64 @@ proc tile_box {x y} {
   [[ord::get_db_block] findInst u_tile_x${x}_y${y}] getBBox
 }
 
+# UNITS
+# The top's own logic by unit, as its clock branches and reports group it.
+set units {
+  inbound0 {gen_in[0].}
+  inbound1 {gen_in[1].}
+  inbound2 {gen_in[2].}
+  inbound3 {gen_in[3].}
+  outbound0 {u_out_adapter0.}
+  outbound1 {u_out_adapter1.}
+  hub {u_sequencer. u_loader. u_csr_core. u_dist_hub. u_core_reset_sync.}
+  group0 {u_dist_group0.}
+  group1 {u_dist_group1.}
+  group2 {u_dist_group2.}
+  group3 {u_dist_group3.}
+  group4 {u_dist_group4.}
+}
+
+# ODB escapes the brackets in instance names and the timer does not.
+proc unit_of {name} {
+  set name [string map {\\ {}} $name]
+  dict for {unit prefixes} $::units {
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        return $unit
+      }
+    }
+  }
+  error "clock sink $name belongs to no unit of the top"
+}
+
+# TILE PIN HOLD MARGIN
+# Hold across a tile pin is timed here with the tile's Liberty view. Routing and
+# extraction took up to 11 ps of it, and flat timing across the hierarchy reads 4 to
+# 6 ps less again, so repair works to 20 ps more hold uncertainty on the tile clock
+# pins and on the clock pins of the top registers that capture a tile output. A
+# pin's uncertainty replaces the clock's, so the SDC's setup uncertainty is set on
+# those pins as well, and both are taken off after the repair.
+proc tile_margin_pins {} {
+  set tiles [get_cells -filter "ref_name == cgra_tile" *]
+  set pins [get_pins -of_objects $tiles -filter "name == core_clk"]
+  set outputs [get_pins -of_objects $tiles -filter "direction == output"]
+  foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+    if {[get_property $end is_port]} continue
+    set cell [get_cells -of_objects $end]
+    if {[get_property $cell ref_name] eq "cgra_tile"} continue
+    lappend pins {*}[get_pins -of_objects $cell -filter "name == CLK"]
+  }
+  return [lsort -unique $pins]
+}
+
+proc repair_timing_with_tile_margin {args} {
+  set pins [tile_margin_pins]
+  set_clock_uncertainty -setup 35 $pins
+  set_clock_uncertainty -hold 30 $pins
+  repair_timing {*}$args
+  unset_clock_uncertainty -setup -hold $pins
+}
+
 # CLOCK ARRIVALS
 # The latest rising core_clk arrival at a pin, in ps, for each corner.
 proc clock_arrival {pin} {
@@ -63,6 +121,61 @@ proc arrival_spread {pins} {
     list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
       [tcl::mathfunc::max {*}$values]
   }
+}
+
+# Registers on port paths as sign-off takes them in functional mode: the end of a
+# path from an input and the start of a path to an output.
+proc port_register_pins {} {
+  set inputs [lmap port [all_inputs -no_clocks] {
+    expr {[get_full_name $port] in {scan_en test_mode} ? [continue] : $port}
+  }]
+  set cells {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]] {
+    if {![get_property $pin is_port]} {
+      dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  lmap pin [top_clock_pins] {
+    expr {[dict exists $cells [get_full_name [get_cells -of_objects $pin]]] ? $pin : [continue]}
+  }
+}
+
+# Each unit's port registers against the mean arrival of all the top's registers,
+# which sign-off holds to 5% of the period.
+proc report_port_skew {file} {
+  set limit [expr {0.05 * 1176}]
+  set ports [port_register_pins]
+  set arrivals {}
+  foreach pin [top_clock_pins] {
+    dict for {corner time} [clock_arrival $pin] {
+      dict set arrivals $corner $pin $time
+    }
+  }
+  set report [open $file a]
+  puts $report [format "\n%-6s %-10s %6s %8s %8s %8s %5s" corner unit ports min max offset over]
+  foreach corner $::corners {
+    set times [dict get $arrivals $corner]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+    set by_unit {}
+    foreach pin $ports {
+      dict lappend by_unit [unit_of [get_full_name [get_cells -of_objects $pin]]] [dict get $times $pin]
+    }
+    set worst 0
+    foreach unit [dict keys $::units] {
+      if {![dict exists $by_unit $unit]} continue
+      set values [dict get $by_unit $unit]
+      set offsets [lmap value $values { expr {abs($value - $mean)} }]
+      set offset [tcl::mathfunc::max {*}$offsets]
+      set worst [expr {max($worst, $offset)}]
+      puts $report [format "%-6s %-10s %6d %8.1f %8.1f %8.1f %5d" $corner $unit [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $offset \
+        [llength [lmap value $offsets { expr {$value > $limit ? 1 : [continue]} }]]]
+    }
+    puts $report [format "%-6s port-register skew %.1f ps from the mean of %.1f ps, at most %.1f ps" \
+      $corner $worst $mean $limit]
+  }
+  close $report
 }
 
 # The tile's own insertion delay, midway between the shortest and longest clock path
@@ -111,9 +224,20 @@ proc report_backend {file} {
   foreach corner $::corners {
     puts $report [format "hold WNS %.1f ps at %s" [sta::worst_slack -min -scene $corner] [string toupper $corner]]
   }
+  set tiles [get_cells -filter "ref_name == cgra_tile" *]
+  foreach corner $::corners {
+    set worst {}
+    foreach side {-to -from} direction {input output} {
+      set slacks [lmap path [find_timing_paths $side [get_pins -of_objects $tiles -filter "direction == $direction"] \
+        -path_delay min -scenes $corner] { get_property $path slack }]
+      lappend worst [tcl::mathfunc::min {*}$slacks]
+    }
+    puts $report [format "hold WNS %.1f ps into tile pins and %.1f ps out of them at %s" {*}$worst [string toupper $corner]]
+  }
   puts $report ""
   close $report
   report_clock_balance $file
+  report_port_skew $file
   foreach corner $::corners {
     report_clock_skew -setup -scenes $corner -digits 1 >> $file
     report_clock_skew -hold -scenes $corner -digits 1 >> $file
