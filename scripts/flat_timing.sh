@@ -6,7 +6,7 @@ for file in "$TOP_NETLIST" "$TOP_SPEF" "$TILE_NETLIST" "$TILE_SPEF" "$TOP_SDC"; 
   [ -f "$file" ] || { echo "FAIL: flat timing input $file is missing"; exit 1; }
 done
 
-out=build/checks/flat_timing
+out=$FLAT_TIMING_OUT
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.rpt
 

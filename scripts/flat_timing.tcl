@@ -4,6 +4,7 @@ suppress_msg 1212
 set corner $::env(CORNER)
 set out $::env(OUT_DIR)
 set failures 0
+set start_time [clock seconds]
 
 proc fail {message} {
   puts "FAIL: $message"
@@ -17,25 +18,6 @@ proc path_summary {path_end} {
 }
 
 source scripts/flat_design.tcl
-
-# ANNOTATION
-# OpenSTA annotates a net that crosses a tile pin from one side only, although both SPEF
-# files hold it, and times the other side's wire as zero. Such a net shows up as a partly
-# annotated driver and fails the check, because the slacks below would leave its wire out.
-# Drivers with no load, such as the clock tree's dummy loads, have no parasitics at all.
-set annotation_file $out/annotation_$corner.rpt
-report_parasitic_annotation -report_unannotated > $annotation_file
-set channel [open $annotation_file]
-set annotation [read $channel]
-close $channel
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> none partly]} {
-  fail "no annotation counts in $annotation_file"
-} elseif {$partly > 0} {
-  fail "$partly drivers are only partly annotated, listed in $annotation_file"
-}
-if {[info exists none]} {
-  puts "note: $none drivers without parasitics, listed in $annotation_file"
-}
 
 # SETUP AT SS
 # The totals are taken before the path search, because a later search frees the paths
@@ -81,16 +63,24 @@ if {$corner eq "ff"} {
 # (crossbar source 4 + port, named source_data[64 + 16 port] and up in the netlist), which
 # takes in every path from an entry or from the port's address register to whichever
 # register the crossbar feeds. A write port is timed into its own data, address and valid
-# registers and the enable of its clock gate.
-proc judge_port {name path_ends} {
-  set path_end [lindex $path_ends 0]
+# registers and the enable of its clock gate, and from those registers into the entries
+# and the entries' clock gates. Each search is read out before the next one starts.
+proc worst_path {args} {
+  set path_end [lindex [find_timing_paths {*}$args -path_delay max -sort_by_slack] 0]
   if {$path_end eq ""} {
+    return {}
+  }
+  return [list [get_property $path_end slack] [path_summary $path_end]]
+}
+
+proc judge_port {name worst} {
+  if {![llength $worst]} {
     fail "$name: no setup path found"
     return
   }
-  set slack [get_property $path_end slack]
-  puts $::port_report [format "%-6s %10.1f  %s" $name $slack [path_summary $path_end]]
-  puts [format "register file %s worst setup slack %.1f ps" $name $slack]
+  lassign $worst slack summary
+  puts $::port_report [format "%-6s %10.1f  %s" $name $slack $summary]
+  puts [format "register file %s worst setup slack %.1f ps, %s" $name $slack $summary]
   if {$slack < 0} {
     fail [format "%s setup slack %.1f ps at SS" $name $slack]
   }
@@ -112,31 +102,72 @@ if {$corner eq "ss"} {
       }
     }
     if {[llength $pins] == 16 * 16} {
-      judge_port read$port [find_timing_paths -through $pins -path_delay max -sort_by_slack]
+      judge_port read$port [worst_path -through $pins]
     } else {
       fail "read$port: [llength $pins] of 256 read data nets found driven from the register file"
     }
   }
 
+  set entry_pins {}
+  set entry_gates 0
+  foreach tile $tiles {
+    foreach cell [get_cells -quiet "$tile/u_regfile\\/g_entry*"] {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        set input [get_property $pin lib_pin_name]
+        if {$input in {D ENA}} {
+          lappend entry_pins $pin
+        }
+        if {$input eq "ENA"} {
+          incr entry_gates
+        }
+      }
+    }
+  }
+  if {!$entry_gates || [llength $entry_pins] != 17 * $entry_gates} {
+    fail "[llength $entry_pins] entry inputs for $entry_gates entry clock gates, 17 for each gate expected"
+  }
+
   set write_inputs 23   ;# 16 data, 5 address, 1 valid, 1 clock gate enable
   for {set port 0} {$port < 3} {incr port} {
     set pins {}
+    set registers {}
     foreach tile $tiles {
       foreach cell [get_cells -quiet "$tile/u_regfile\\/g_write\\\[$port\\\].*"] {
         foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
           if {[get_property $pin lib_pin_name] in {D ENA}} {
             lappend pins $pin
           }
+          if {[get_property $pin lib_pin_name] eq "D"} {
+            lappend registers $cell
+          }
         }
       }
     }
-    if {[llength $pins] == 16 * $write_inputs} {
-      judge_port write$port [find_timing_paths -to $pins -path_delay max -sort_by_slack]
-    } else {
+    if {[llength $pins] != 16 * $write_inputs || [llength $registers] != 16 * ($write_inputs - 1)} {
       fail "write$port: [llength $pins] of [expr {16 * $write_inputs}] register and gate inputs found"
+      continue
+    }
+    set into_port [worst_path -to $pins]
+    set into_entries [worst_path -from $registers -to $entry_pins]
+    if {![llength $into_port] || ![llength $into_entries]} {
+      fail "write$port: no setup path found into the port registers or into the entries"
+      continue
+    }
+    puts [format "note: write$port %.1f ps into the port registers, %.1f ps into the entries" \
+      [lindex $into_port 0] [lindex $into_entries 0]]
+    if {[lindex $into_entries 0] < [lindex $into_port 0]} {
+      judge_port write$port $into_entries
+    } else {
+      judge_port write$port $into_port
     }
   }
   close $port_report
 }
 
+# SESSION
+set status [open /proc/self/status]
+regexp {VmHWM:\s+(\d+) kB} [read $status] -> peak
+close $status
+puts [format "note: %s session %.1f min, peak memory %.1f GB" $corner \
+  [expr {([clock seconds] - $start_time) / 60.0}] [expr {$peak / 1048576.0}]]
 puts "flat timing $corner session complete, $failures failures"

@@ -11,9 +11,10 @@ TIMING_TILE_SDC ?= constraints/cgra_tile.func.sdc
 
 TIMING_CPUS    ?= 0-2
 TIMING_THREADS := 2
-# A flat session holds about 10 GB and runs for 10 to 30 minutes, most of it in the SDC's
+# A flat session holds about 9 GB and runs for about 25 minutes, most of it in the SDC's
 # measurement of the mean clock arrival over every register of the 16 tiles.
 TIMING_TIMEOUT ?= 3h
+FLAT_TIMING_OUT ?= build/checks/flat_timing
 
 TIMING_ENV := TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_NETLIST=$(TILE_NETLIST) \
   TILE_SPEF=$(TILE_SPEF) TILE_LIB=$(TILE_SS_LIB) TOP_SDC=$(TIMING_TOP_SDC) \
@@ -23,7 +24,7 @@ TIMING_ENV := TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_NETLIST=$(TIL
 .PHONY: check-flat-timing check-clock-skew
 
 check-flat-timing:
-	@env $(TIMING_ENV) scripts/flat_timing.sh
+	@env $(TIMING_ENV) FLAT_TIMING_OUT=$(FLAT_TIMING_OUT) scripts/flat_timing.sh
 
 check-clock-skew:
 	@env $(TIMING_ENV) scripts/clock_skew.sh
