@@ -35,9 +35,10 @@ or on an input it cannot read, and has been seen to fail on a bad input.
      - setup at SS and hold at FF across the hierarchy, with the tile's final
        netlist and SPEF in all 16 instances, and the worst setup slack at SS of
        each register-file read and write port
-     - every slack non-negative, every net fully annotated
-     - a missing tile SPEF, and the negative slack of a placed top without its
-       clock tree
+     - every slack non-negative, and every driver with a load fully annotated
+     - a missing tile SPEF, the negative slack of a placed top without its
+       clock tree, and a tile SPEF without two nets, one of them across a tile
+       pin
    * - ``check-clock-skew``
      - clock insertion delay at SS in the tile, in the top to the 16 tile clock
        pins, and flat across the tiles
@@ -81,9 +82,12 @@ the tile's final netlist linked into all 16 instances, the top's SPEF, and the
 tile's SPEF read for each instance, under the top's functional constraints.
 A register-file read port is timed through the 16 nets that its multiplexer
 drives into the crossbar. A write port is timed into its data, address and
-valid registers and the enable of its clock gate. A net that crosses a tile
-pin is split between the two SPEF files, and OpenSTA annotates only the top's
-part, so the check also fails while any driver is partly annotated.
+valid registers and the enable of its clock gate, and from those registers
+into the entries. A net that crosses a tile pin is held in both SPEF files.
+OpenSTA joins the two parts at the pin when the top's SPEF is read first, and
+once only. The check fails on any driver that is partly annotated, or that has
+a load and no parasitics, and then stops before the constraints. Drivers
+without a load are listed with the reason.
 
 Threshold-voltage mix
 ---------------------

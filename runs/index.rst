@@ -179,3 +179,13 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 28,812 (V6 spacing, in 383 of 1,911 windows)
      - 16,084
      - 2,388
+   * - `flat-timing-annotated <flat-timing-annotated.rst>`_
+     - cgra_top, flat with 16 tiles
+     - final views of both levels, flat timing at SS and FF
+     - -33.7
+     - -7,322.7
+     - -15.4
+     - -
+     - -
+     - 525,940
+     - 71,588
