@@ -45,12 +45,21 @@ proc route_again {} {
 estimate_parasitics -global_routing
 report_timing_summary "after global route"
 
-# Extraction of the routed top found 90 pins over the slew limit that the global
-# routes had left within it, so the electrical repair keeps a margin.
-repair_design -slew_margin 20 -cap_margin 20
-route_again
+# The electrical repair keeps a margin, since extraction of the routed top read
+# higher slews than the global routes had shown: 1.4 times on the distribution nets
+# that cross a tile on M7 and up to 3.4 times on a 185 um wire, so 23 pins ended over
+# the limit from a margin of 20%. The slew target is 192 ps, which leaves room for
+# 1.7 times, and no wire runs longer than one tile pitch without a repeater. It runs
+# again before each timing repair, whose moves and resizing had left slews above it.
+# test_mode is freed for it, as in placement, since a net under case analysis is not
+# repaired, and test_mode runs from the south edge to the core reset synchronizer.
+set test_mode [get_ports test_mode]
 foreach round {1 2} {
-  repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100
+  unset_case_analysis $test_mode
+  repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 100
+  set_case_analysis 0 $test_mode
+  route_again
+  repair_timing_with_tile_margin -setup_margin 0 -hold_margin 5 -repair_tns 100
   route_again
   report_timing_summary "after repair round $round"
 }
