@@ -178,6 +178,64 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
+# WIDE LEAVES
+# The tree builder stops splitting a region once it holds at most 15 sinks, so a
+# leaf along a channel strip spanned 92 um and gave 114 ps of clock slew at SS. The
+# sinks of every leaf whose registers see more than 40 ps at SS are cut along the
+# leaf's longer side into groups of at most 40 um, and each group gets a leaf buffer
+# of its own on the old leaf net.
+proc split_wide_leaves {limit} {
+  set nets {}
+  foreach pin [top_clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict set nets [$net getName] $net
+    }
+  }
+  set span [ord::microns_to_dbu 40]
+  set count 0
+  dict for {name net} $nets {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match clkload* [$inst getName]]} continue
+      set box [$inst getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set groups {}
+    set group {}
+    foreach sink [lsort -integer -index $axis $sinks] {
+      if {[llength $group] && [lindex $sink $axis] - [lindex $group 0 $axis] > $span} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+      set leaf [add_clock_buffer clock_leaf_$count $::leaf_buffer $net $x $y]
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+set file [open $report_dir/7_cts_rows.rpt w]
+puts $file "split leaves: [split_wide_leaves 40.0] leaf buffers"
+close $file
+estimate_parasitics -placement
+
 # ROW TUNING
 # The rows nearer the hub are delayed to the latest row at SS by buffers in
 # front of their row buffer.
@@ -266,7 +324,7 @@ foreach row {0 1 2 3 4} {
 set counts [pad_together [lmap row {0 1 2 3 4} {
   list [$block findInst clock_row_$row] [row_pins $row] $target clock_row_${row}_pad
 }]]
-set file [open $report_dir/7_cts_rows.rpt w]
+set file [open $report_dir/7_cts_rows.rpt a]
 foreach row {0 1 2 3 4} {
   puts $file [format "row %d: %5.1f ps before, %d pad buffers, %5.1f ps after at SS" $row $before($row) \
     [dict get $counts clock_row_${row}_pad] [mean_arrival [row_pins $row] ss]]

@@ -50,8 +50,8 @@ proc unit_of {name} {
 
 # TILE PIN HOLD MARGIN
 # Hold across a tile pin is timed here with the tile's Liberty view. Routing and
-# extraction took up to 11 ps of it, and flat timing across the hierarchy reads 4 to
-# 6 ps less again, so repair works to 20 ps more hold uncertainty on the tile clock
+# extraction took up to 11 ps of it, and flat timing across the hierarchy read up to
+# 12 ps less again, so repair works to 25 ps more hold uncertainty on the tile clock
 # pins and on the clock pins of the top registers that capture a tile output. A
 # pin's uncertainty replaces the clock's, so the SDC's setup uncertainty is set on
 # those pins as well, and both are taken off after the repair.
@@ -71,7 +71,7 @@ proc tile_margin_pins {} {
 proc repair_timing_with_tile_margin {args} {
   set pins [tile_margin_pins]
   set_clock_uncertainty -setup 35 $pins
-  set_clock_uncertainty -hold 30 $pins
+  set_clock_uncertainty -hold 35 $pins
   repair_timing {*}$args
   unset_clock_uncertainty -setup -hold $pins
 }
