@@ -189,3 +189,23 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - 525,940
      - 71,588
+   * - `top-grt-branches <top-grt-branches.rst>`_
+     - cgra_top
+     - global route, restitched scan and unit clock branches
+     - +77.7
+     - 0
+     - +5.0
+     - 0
+     - -
+     - 16,636
+     - 2,582
+   * - `top-grt-leaves <top-grt-leaves.rst>`_
+     - cgra_top
+     - global route, split clock leaves
+     - +63.7
+     - 0
+     - +5.0
+     - 0
+     - -
+     - 16,719
+     - 2,589
