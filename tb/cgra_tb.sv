@@ -17,8 +17,8 @@ module cgra_tb;
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
   longint core_cycle = 0;
   longint cfg_cycle = 0;
 
@@ -362,6 +362,7 @@ module cgra_tb;
   localparam int IN_IDLE   = 0;
   localparam int IN_LANE   = 1;   // lane_word() by index, never a tlast
   localparam int IN_QUEUE  = 2;
+  localparam int IN_RANDOM = 3;   // hashed data and tvalid in every cycle
 
   int          in_mode [4];
   int          in_withhold_pct [4];
@@ -406,6 +407,10 @@ module cgra_tb;
           in_tdata[k] = lane_beat(k, in_beat_index[k]);
           in_tlast[k] = 1'b0;
         end
+      end else if (in_mode[k] == IN_RANDOM) begin
+        in_tvalid[k] = hash3(32'(core_cycle), k, 3)[0];
+        in_tdata[k] = {hash3(32'(core_cycle), k, 1), hash3(32'(core_cycle), k, 2)};
+        in_tlast[k] = hash3(32'(core_cycle), k, 4)[0];
       end else if (in_mode[k] == IN_QUEUE && in_queue[k].size() > 0) begin
         if (!in_tvalid[k] && in_withhold_pct[k] > 0 && random_below(100) < in_withhold_pct[k])
           in_tvalid[k] = 1'b0;
@@ -680,21 +685,6 @@ module cgra_tb;
 
   task automatic cfg_cycles(int count);
     repeat (count) @(negedge cfg_clk);
-  endtask
-
-  // Both resets from the start, held well past their minimum.
-  task automatic power_on_reset();
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    core_cycles(16);
-    judge_core = 1'b1;
-    judge_cfg = 1'b1;
-    collect_outputs = 1'b1;
-    #(0.3ns);
-    core_rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
-    clear_mirror();
-    core_cycles(12);
   endtask
 
   // WORKLOAD SCOREBOARD
@@ -1538,8 +1528,15 @@ module cgra_tb;
   endtask
 
   // RESETS
-  localparam real CORE_RESET_MIN_NS = 16.0;   // 8 core_clk cycles or 4 cfg_clk cycles, the longer
-  localparam real CFG_RESET_MIN_NS = 16.0;
+  // The core reset must last 8 core_clk and 4 cfg_clk cycles, the register port reset 4
+  // cfg_clk cycles: both 16 ns at the nominal clocks.
+  function automatic longint core_reset_min_ps();
+    return (8 * core_period_ps > 4 * cfg_period_ps) ? 8 * core_period_ps : 4 * cfg_period_ps;
+  endfunction
+
+  function automatic longint cfg_reset_min_ps();
+    return 4 * cfg_period_ps;
+  endfunction
 
   logic [31:0] model_rdata_seen;
   always @(negedge cfg_clk)
@@ -1565,7 +1562,7 @@ module cgra_tb;
     commit_context(60000);
   endtask
 
-  // Reset pins move well clear of every clock edge, so that the bench's own edge
+  // Test-mode pins move clear of every clock edge, so that the bench's own edge
   // counters never race the pin in one time step.
   task automatic avoid_edges();
     longint core_phase;
@@ -1579,62 +1576,295 @@ module cgra_tb;
     end
   endtask
 
-  task automatic core_reset_pulse(real length_ns);
-    avoid_edges();
-    core_rst_n = 1'b0;
-    #(length_ns * 1ns);
-    avoid_edges();
-    core_rst_n = 1'b1;
-    clear_mirror();
+  // PULSES OF THE MINIMUM LENGTH
+  // A reset pin falls and rises at least 30 ps from every edge of both clocks, so that the
+  // synchronizers and the bench's edge counters never see it in the time step of an edge.
+  // The fall is placed to meet this at both ends, and the length is exactly the minimum.
+  localparam longint EDGE_MARGIN_PS = 30;
+
+  function automatic bit clear_of_edges(longint t);
+    longint core_offset;
+    longint cfg_offset;
+    core_offset = (t - 1) % (core_period_ps / 2);
+    cfg_offset = (t - 1 - cfg_phase_ps + cfg_period_ps) % (cfg_period_ps / 2);
+    return core_offset >= EDGE_MARGIN_PS && core_offset <= core_period_ps / 2 - EDGE_MARGIN_PS &&
+           cfg_offset >= EDGE_MARGIN_PS && cfg_offset <= cfg_period_ps / 2 - EDGE_MARGIN_PS;
+  endfunction
+
+  function automatic bit clear_pulse(longint fall, bit core, bit cfg);
+    return clear_of_edges(fall) && (!core || clear_of_edges(fall + core_reset_min_ps())) &&
+           (!cfg || clear_of_edges(fall + cfg_reset_min_ps()));
+  endfunction
+
+  // First clear fall in [from, to) at or after preferred, else from the window's start; -1 if none.
+  function automatic longint clear_fall(longint from, longint to, longint preferred, bit core, bit cfg);
+    for (longint t = preferred; t < to; t++)
+      if (clear_pulse(t, core, cfg))
+        return t;
+    for (longint t = from; t < preferred && t < to; t++)
+      if (clear_pulse(t, core, cfg))
+        return t;
+    return -1;
+  endfunction
+
+  longint reset_fall_ps = 0;
+  longint reset_release_ps = 0;
+
+  task automatic reset_pulse(bit core, bit cfg);
+    longint fall;
+    longint core_length;
+    longint cfg_length;
+    longint first;
+    fall = clear_fall(now_ps(), now_ps() + cfg_period_ps, now_ps(), core, cfg);
+    #((fall - now_ps()) * 1ps);
+    reset_fall_ps = now_ps();
+    core_length = core ? core_reset_min_ps() : 0;
+    cfg_length = cfg ? cfg_reset_min_ps() : 0;
+    first = (!core || (cfg && cfg_length < core_length)) ? cfg_length : core_length;
+    if (core)
+      core_rst_n = 1'b0;
+    if (cfg)
+      cfg_rst_n = 1'b0;
+    #(first * 1ps);
+    if (core && core_length == first)
+      core_rst_n = 1'b1;
+    if (cfg && cfg_length == first)
+      cfg_rst_n = 1'b1;
+    if (!core_rst_n || !cfg_rst_n) begin
+      #(((core_length > cfg_length) ? core_length - first : cfg_length - first) * 1ps);
+      core_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+    end
+    reset_release_ps = now_ps();
+    if (core)
+      clear_mirror();
   endtask
 
-  task automatic cfg_reset_pulse(real length_ns);
-    avoid_edges();
-    cfg_rst_n = 1'b0;
-    #(length_ns * 1ns);
-    avoid_edges();
-    cfg_rst_n = 1'b1;
+  // POWER-ON RESET
+  // The first reset of a run meets the start state, which gate-level runs make random,
+  // with stream beats offered at random. reset_core starts with the core reset alone, which
+  // also closes the cfg side's handshake, reset_cfg with the register port reset alone and
+  // then the core reset alone, and every other run with both at once. A domain is judged
+  // from the edge at which the reset has forced its handshake outputs low: the second
+  // core_clk edge for the streams, and the third cfg_clk edge of a register port reset or
+  // the fourth of a core reset for csr_ack.
+  bit judge_core_armed = 1'b0;
+  bit judge_cfg_armed = 1'b0;
+  int judge_cfg_edge = 0;
+
+  always @(posedge core_clk)
+    if (judge_core_armed && !core_rst_n && core_fall_core_edges == 1) begin
+      judge_core <= 1'b1;
+      collect_outputs <= 1'b1;
+      judge_core_armed <= 1'b0;
+    end
+
+  always @(posedge cfg_clk)
+    if (judge_cfg_armed && !core_rst_n && core_fall_cfg_edges == judge_cfg_edge - 1 ||
+        judge_cfg_armed && !cfg_rst_n && cfg_fall_cfg_edges == judge_cfg_edge - 1) begin
+      judge_cfg <= 1'b1;
+      judge_cfg_armed <= 1'b0;
+    end
+
+  task automatic first_reset(bit core, bit cfg);
+    if (core && !cfg && !judge_cfg)
+      rdata_unjudged = 1'b1;    // csr_rdata keeps its start value until an acknowledge
+    judge_core_armed = core;
+    judge_cfg_armed = !judge_cfg;
+    judge_cfg_edge = core ? 4 : 3;
+    reset_pulse(core, cfg);
   endtask
 
-  // Both resets at their minimum length from whatever state the design starts in,
-  // with the inputs moving; outputs are judged from the release on.
-  task automatic random_start_reset();
-    judge_core = 1'b0;
-    judge_cfg = 1'b0;
-    for (int i = 0; i < 20; i++) begin
-      @(negedge core_clk);
-      for (int k = 0; k < 4; k++) begin
-        in_tdata[k] = {hash3(i, k, 1), hash3(i, k, 2)};
-        in_tvalid[k] = hash3(i, k, 3)[0];
+  task automatic power_on_reset();
+    for (int k = 0; k < 4; k++)
+      in_mode[k] = IN_RANDOM;
+    core_cycles(4);
+    case (test_name)
+      "reset_core": first_reset(1'b1, 1'b0);
+      "reset_cfg": begin
+        first_reset(1'b0, 1'b1);
+        core_cycles(8);
+        first_reset(1'b1, 1'b0);
+      end
+      default: first_reset(1'b1, 1'b1);
+    endcase
+    for (int k = 0; k < 4; k++)
+      in_mode[k] = IN_IDLE;
+    core_cycles(12);
+  endtask
+
+  // TRANSFER CLOSE
+  // The model's cfg side shows where a transfer ends: in the cfg_clk cycle in which it sees
+  // the core's acknowledge flag low again after csr_ack. A close that a reset forced does
+  // not count. The longest transfer is taken from those that no reset met and that start
+  // well clear of one. The next request can rise before the close.
+  longint cfg_rise_ps = 0;
+  longint transfer_start_ps = 0;
+  bit     transfer_clean = 1'b0;
+  longint transfer_close_ps = 0;
+  longint closing_start_ps = 0;
+  bit     closing = 1'b0;
+  bit     closing_clean = 1'b0;
+  longint longest_transfer_ps = 0;
+
+  always @(posedge cfg_clk)
+    cfg_rise_ps = now_ps();
+
+  always @(posedge csr_req) begin
+    transfer_start_ps = now_ps();
+    transfer_clean = core_rst_n && cfg_rst_n && now_ps() - reset_release_ps > 8 * cfg_period_ps;
+    transfer_close_ps = 0;
+  end
+
+  always @(negedge core_rst_n) begin
+    transfer_clean = 1'b0;
+    closing_clean = 1'b0;
+  end
+
+  always @(negedge cfg_rst_n) begin
+    transfer_clean = 1'b0;
+    closing_clean = 1'b0;
+  end
+
+  always @(negedge cfg_clk) begin
+    if (mdl_csr_ack === 1'b1) begin
+      closing = 1'b1;
+      closing_start_ps = transfer_start_ps;
+      closing_clean = transfer_clean;
+    end else if (closing && model.u_csr.acknowledge_seen === 1'b0) begin
+      closing = 1'b0;
+      if (model.cfg_reset === 1'b0 && model.u_csr.core_reset_seen === 1'b0) begin
+        transfer_close_ps = cfg_rise_ps;
+        if (closing_clean && transfer_close_ps - closing_start_ps > longest_transfer_ps)
+          longest_transfer_ps = transfer_close_ps - closing_start_ps;
       end
     end
-    #(0.2ns);
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    #(CORE_RESET_MIN_NS * 1ns);
-    core_rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
-    judge_core = 1'b1;
-    judge_cfg = 1'b1;
-    clear_mirror();
-    for (int k = 0; k < 4; k++)
-      in_tvalid[k] = 1'b0;
-    core_cycles(4);
+  end
+
+  // RESET SWEEP OVER A WRITE
+  // A core_clk sweep puts one point in each core cycle of the transfer, counted back from
+  // its expected close (csr_req plus the longest transfer), from the cycle of csr_req to
+  // one cycle after the close. Points before csr_req move to the cycle of csr_req. A point
+  // lies an eighth of a cycle further on each time, and in the cycle of the close it lies
+  // before the close. A cfg_clk sweep puts point k in half cycle k from csr_req, 113 ps
+  // after its edge, through one cycle after the close.
+  int     sweep_points;
+  longint sweep_longest_ps;
+  int     sweep_inside;
+  int     sweep_after;
+  longint sweep_nearest_ps;
+  longint sweep_fall_ps;
+
+  function automatic longint core_sweep_fall(longint start, int k, bit core, bit cfg);
+    longint first_edge;
+    longint close;
+    longint close_cycle;
+    longint cycle;
+    longint from;
+    longint to;
+    longint preferred;
+    longint fall;
+    first_edge = 1 + core_period_ps / 2;
+    if (start >= first_edge)
+      first_edge = first_edge + ((start - first_edge) / core_period_ps + 1) * core_period_ps;
+    close = start + sweep_longest_ps;
+    close_cycle = (close < first_edge) ? 0 : (close - first_edge) / core_period_ps + 1;
+    cycle = close_cycle + 1 - (sweep_points - 1 - k);
+    if (cycle < 0)
+      cycle = 0;
+    from = (cycle == 0) ? start : first_edge + (cycle - 1) * core_period_ps;
+    to = (cycle == 0) ? first_edge : from + core_period_ps;
+    preferred = (cycle == close_cycle) ? from + (close - from) / 2 : from + (k % 8) * core_period_ps / 8 + 37;
+    fall = clear_fall(from, to, preferred, core, cfg);
+    if (fall < 0)
+      fall = clear_fall(to, to + core_period_ps, to, core, cfg);
+    return fall;
+  endfunction
+
+  function automatic longint cfg_sweep_fall(longint start, int k, bit core, bit cfg);
+    longint from;
+    from = start + k * (cfg_period_ps / 2);
+    return clear_fall(from, from + cfg_period_ps / 2, from + 113, core, cfg);
+  endfunction
+
+  // A transfer lasts a whole number of cfg_clk cycles, one more or less with the phase of
+  // core_clk at the request, so reads at random phases find the longest.
+  task automatic sweep_start(bit cfg_sweep);
+    logic [31:0] value;
+    for (int i = 0; i < 6; i++) begin
+      core_cycles(random_below(8));
+      csr_read(REG_ID, value);
+    end
+    sweep_longest_ps = longest_transfer_ps;
+    if (cfg_sweep)
+      sweep_points = 2 * (int'(sweep_longest_ps / cfg_period_ps) + 2);
+    else
+      sweep_points = int'(sweep_longest_ps / core_period_ps) + 3;
+    sweep_inside = 0;
+    sweep_after = 0;
+    sweep_nearest_ps = 1000000;
+  endtask
+
+  // Writes value to OUT1_WORDS with a reset at point k; a dropped request is let go at the reset.
+  task automatic reset_over_write(input int k, input logic [31:0] value, input bit core, input bit cfg,
+                                  input bit cfg_sweep, input bit drop, output bit acknowledged,
+                                  output longint ack_ps);
+    logic [31:0] rdata;
+    ack_ps = 0;
+    csr_abort = 1'b0;
+    fork
+      begin
+        csr_access(1'b1, REG_OUT1_WORDS, value, rdata, acknowledged);
+        ack_ps = now_ps();
+      end
+      begin
+        wait (csr_req === 1'b1);
+        sweep_fall_ps = cfg_sweep ? cfg_sweep_fall(now_ps(), k, core, cfg) : core_sweep_fall(now_ps(), k, core, cfg);
+        #((sweep_fall_ps - now_ps()) * 1ps);
+        if (drop)
+          csr_abort = 1'b1;
+        reset_pulse(core, cfg);
+      end
+    join
+    csr_abort = 1'b0;
+
+    // sort the point against the transfer's close
+    for (int i = 0; i < 6 && acknowledged && transfer_close_ps == 0; i++)
+      cfg_cycles(1);
+    if (transfer_close_ps != 0 && transfer_close_ps < sweep_fall_ps)
+      sweep_after++;
+    else begin
+      sweep_inside++;
+      if (transfer_close_ps > sweep_fall_ps && transfer_close_ps - sweep_fall_ps < sweep_nearest_ps)
+        sweep_nearest_ps = transfer_close_ps - sweep_fall_ps;
+    end
+  endtask
+
+  task automatic sweep_report(string name, int cycle_ps, int points);
+    $display("NOTE %s: %0d points, %0d before the close and %0d after it; longest transfer %0d ps; nearest fall before a close %0d ps",
+             name, points, sweep_inside, sweep_after, longest_transfer_ps, sweep_nearest_ps);
+    checks++;
+    if (longest_transfer_ps == 0)
+      fail($sformatf("%s: no transfer was seen to close", name));
+    if (sweep_nearest_ps >= cycle_ps)
+      fail($sformatf("%s: no reset fell in the last cycle before a transfer closed", name));
+    if (sweep_after == 0)
+      fail($sformatf("%s: no reset fell after a transfer had closed", name));
   endtask
 
   task automatic test_reset_core();
     int group_errors;
+    int k;
     longint beats_before;
     group_errors = errors;
-    random_start_reset();
-    csr_expect("ID after a reset from a random state", REG_ID, ID_VALUE);
+    csr_expect("ID after a core reset from the start state", REG_ID, ID_VALUE);
     start_traffic();
-    group_done("reset from a random state", group_errors);
+    group_done("core reset alone from the start state", group_errors);
 
-    // the assertion point swept over a register transfer, a fraction of a cycle further each time
+    // the assertion point swept over a register transfer, one core cycle further each time
     group_errors = errors;
-    for (int k = 0; k < 28; k++) begin
-      longint release_ps;
+    sweep_start(1'b0);
+    for (k = 0; k < sweep_points; k++) begin
       longint ack_ps;
       logic [31:0] value;
       bit acknowledged;
@@ -1643,38 +1873,26 @@ module cgra_tb;
       if (k % 4 == 3)
         csr_write(REG_CTRL, 32'h3F1);
       beats_before = out_beats[0] + out_beats[1] + in_beats_taken[0];
-      release_ps = 0;
-      ack_ps = 0;
-      fork
-        begin
-          csr_access(1'b1, REG_OUT1_WORDS, 32'(100 + k), value, acknowledged);
-          ack_ps = now_ps();
-        end
-        begin
-          wait (csr_req === 1'b1);
-          #((k * core_period_ps + (k % 8) * core_period_ps / 8 + 37) * 1ps);
-          core_reset_pulse(CORE_RESET_MIN_NS);
-          release_ps = now_ps();
-        end
-      join
+      reset_over_write(k, 32'(100 + k), 1'b1, 1'b0, 1'b0, 1'b0, acknowledged, ack_ps);
       checks++;
       if (k % 4 != 3 && out_beats[0] + out_beats[1] + in_beats_taken[0] == beats_before)
         fail("no stream traffic around the core reset");
       // a transfer acknowledged before the release was cleared by it, one met by it is redone
       csr_read(REG_OUT1_WORDS, value);
-      expect_equal($sformatf("OUT1_WORDS written across a core reset at offset %0d", k),
-                   value, (ack_ps < release_ps) ? 32'h0 : 32'(100 + k));
+      expect_equal($sformatf("OUT1_WORDS written across a core reset at point %0d", k),
+                   value, (ack_ps < reset_release_ps) ? 32'h0 : 32'(100 + k));
       csr_read(REG_CTRL, value);
       expect_equal("CTRL after a core reset", value, 32'h0);
       start_traffic();
     end
+    sweep_report("core reset over a write", core_period_ps, k);
     group_done("core reset over a register transfer", group_errors);
 
     // streams in the first cycle after the reset
     group_errors = errors;
     core_cycles(40);
     in_beats_taken[0] = 0;
-    core_reset_pulse(CORE_RESET_MIN_NS);
+    reset_pulse(1'b1, 1'b0);
     csr_write(REG_CTRL, 32'h3F0);
     core_cycles(4);
     checks++;
@@ -1758,7 +1976,7 @@ module cgra_tb;
         begin
           wait (csr_req === 1'b1);
           #((1500 + k * 487) * 1ps);
-          core_reset_pulse(CORE_RESET_MIN_NS);
+          reset_pulse(1'b1, 1'b0);
         end
       join
 
@@ -1803,44 +2021,28 @@ module cgra_tb;
       fail($sformatf("%s: model 0x%0h, neither 0x%0h nor 0x%0h", what, model_rdata_seen, old_value, new_value));
   endtask
 
-  // Register port reset alone, or with the core reset, over each cycle of a transfer.
-  // On even offsets the requester drops its request at the reset, on odd ones it holds it.
+  // Register port reset alone, swept over each half cfg_clk cycle of a transfer, or both
+  // resets at once, swept over each core_clk cycle. The requester drops its request at
+  // the reset at every other point, in a pattern that gives both choices at each phase.
   task automatic reset_sweep(bit with_core);
     logic [31:0] old_value;
     logic [31:0] new_value;
-    logic [31:0] value;
     bit acknowledged;
+    bit drop;
     longint beats_before;
     longint ack_ps;
-    longint release_ps;
+    int cycle_ps;
+    int k;
     old_value = 32'd1000;
     csr_write(REG_OUT1_WORDS, old_value);
-    for (int k = 0; k < 16; k++) begin
+    cycle_ps = with_core ? core_period_ps : cfg_period_ps;
+    sweep_start(!with_core);
+    for (k = 0; k < sweep_points; k++) begin
       core_cycles(20 + random_below(10));
       new_value = 32'(2000 + k);
       beats_before = out_beats[0] + out_beats[1];
-      csr_abort = 1'b0;
-      ack_ps = 0;
-      release_ps = 0;
-      fork
-        begin
-          csr_access(1'b1, REG_OUT1_WORDS, new_value, value, acknowledged);
-          ack_ps = now_ps();
-        end
-        begin
-          wait (csr_req === 1'b1);
-          #(((k / 2) * cfg_period_ps + (k % 2) * 1500 + 113) * 1ps);
-          if (k % 2 == 0)
-            csr_abort = 1'b1;
-          fork
-            cfg_reset_pulse(CFG_RESET_MIN_NS);
-            if (with_core)
-              core_reset_pulse(CORE_RESET_MIN_NS);
-          join
-          release_ps = now_ps();
-        end
-      join
-      csr_abort = 1'b0;
+      drop = with_core ? (k % 2 == 0) : ((k + k / 2) % 2 == 0);
+      reset_over_write(k, new_value, with_core, 1'b1, !with_core, drop, acknowledged, ack_ps);
       if (!with_core) begin
         checks++;
         if (out_beats[0] + out_beats[1] == beats_before)
@@ -1848,17 +2050,18 @@ module cgra_tb;
       end
 
       // first access after the reset, then a known value again
-      if (!acknowledged)
-        check_either($sformatf("OUT1_WORDS after a dropped request at offset %0d", k), REG_OUT1_WORDS,
-                     with_core ? 32'h0 : old_value, new_value);
-      else if (with_core && ack_ps < release_ps)
-        csr_expect("OUT1_WORDS acknowledged before the core reset", REG_OUT1_WORDS, 32'h0);
+      if (with_core && (!acknowledged || ack_ps < reset_release_ps))
+        csr_expect($sformatf("OUT1_WORDS after both resets at point %0d", k), REG_OUT1_WORDS, 32'h0);
+      else if (!acknowledged)
+        check_either($sformatf("OUT1_WORDS after a dropped request at point %0d", k), REG_OUT1_WORDS,
+                     old_value, new_value);
       else
         csr_expect("OUT1_WORDS held across the reset", REG_OUT1_WORDS, new_value);
       csr_write(REG_OUT1_WORDS, old_value);
       if (with_core)
         start_traffic();
     end
+    sweep_report(with_core ? "both resets over a write" : "register port reset over a write", cycle_ps, k);
   endtask
 
   task automatic test_reset_cfg();
@@ -2209,7 +2412,7 @@ module cgra_tb;
       if (j == reset_at) begin
         wait_commit_clear();
         core_cycles(40);
-        core_reset_pulse(CORE_RESET_MIN_NS);
+        reset_pulse(1'b1, 1'b0);
         array_contexts = 0;
         array_streams();
 
@@ -2293,11 +2496,11 @@ module cgra_tb;
       csr_read(REG_SWAP_COUNT, value);
       begin
         cfg_cycles(2);
-        core_reset_pulse(CORE_RESET_MIN_NS);
+        reset_pulse(1'b1, 1'b0);
       end
     join
     csr_expect("CTRL after a direct core reset", REG_CTRL, 32'h0);
-    cfg_reset_pulse(CFG_RESET_MIN_NS);
+    reset_pulse(1'b0, 1'b1);
     csr_expect("SWAP_COUNT after a direct register port reset", REG_SWAP_COUNT, 32'h0);
     avoid_edges();
     core_rst_n = 1'b0;
