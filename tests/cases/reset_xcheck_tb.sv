@@ -11,8 +11,8 @@ module reset_xcheck_tb;
   always #2.0 cfg_clk = ~cfg_clk;
 
   // TOP
-  logic        core_rst_n;
-  logic        cfg_rst_n;
+  logic        core_rst_n = 1'b1;
+  logic        cfg_rst_n = 1'b1;
   logic        csr_ack;
   logic [31:0] csr_rdata;
   logic [3:0]  in_tready;
@@ -65,7 +65,7 @@ module reset_xcheck_tb;
   );
 
   // LONE TILE
-  logic       tile_rst_n;
+  logic       tile_rst_n = 1'b1;
   logic [3:0] link_valid;
 
   cgra_tile tile (
@@ -98,12 +98,22 @@ module reset_xcheck_tb;
   );
 
   // CHECK
+  // A register port reset alone leaves the core domain unknown, so only csr_ack and
+  // scan_out are sampled then. The core reset also closes the cfg side's handshake.
+  string  resets = "both";
   integer unknown = 0;
   integer samples = 0;
 
+  // Unknown bits are found by reduction XOR: Icarus 13 gives $isunknown of some
+  // concatenations as 1 with every bit known.
   task automatic check_outputs();
+    logic unknown_now;
     samples = samples + 1;
-    if ($isunknown({csr_ack, in_tready, out_tvalid, out_tlast, scan_out, link_valid})) begin
+    if (resets == "cfg")
+      unknown_now = (^{csr_ack, scan_out}) === 1'bx;
+    else
+      unknown_now = (^{csr_ack, in_tready, out_tvalid, out_tlast, scan_out, link_valid}) === 1'bx;
+    if (unknown_now) begin
       unknown = unknown + 1;
       if (unknown <= 5) begin
         $display("XCHECK unknown at %0t: csr_ack %b tready %b tvalid %b tlast %b scan_out %b link_valid %b",
@@ -112,13 +122,20 @@ module reset_xcheck_tb;
     end
   endtask
 
-  // Both resets are held for twice their minimum lengths (16 core_clk and 8 cfg_clk
-  // cycles cover both), then the outputs are sampled for 400 core cycles.
+  // +resets=core, cfg or both selects the pins that pulse, from an all-unknown state.
+  // Each pulse lasts exactly its minimum, 16 ns at these clocks (the core reset needs
+  // 8 core_clk and 4 cfg_clk cycles, the register port reset 4 cfg_clk cycles), from
+  // 0.3 ns to 16.3 ns, clear of every clock edge. The lone tile is reset with the core.
   initial begin
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    tile_rst_n = 1'b0;
-    repeat (40) @(posedge core_clk);
+    void'($value$plusargs("resets=%s", resets));
+    #0.3;
+    if (resets != "cfg") begin
+      core_rst_n = 1'b0;
+      tile_rst_n = 1'b0;
+    end
+    if (resets != "core")
+      cfg_rst_n = 1'b0;
+    #16.0;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     tile_rst_n = 1'b1;
@@ -127,9 +144,9 @@ module reset_xcheck_tb;
       check_outputs();
     end
     if (unknown == 0 && samples == 400) begin
-      $display("XCHECK PASS: %0d samples, no unknown control output", samples);
+      $display("XCHECK PASS (%s): %0d samples, no unknown control output", resets, samples);
     end else begin
-      $display("XCHECK FAIL: %0d of %0d samples had an unknown control output", unknown, samples);
+      $display("XCHECK FAIL (%s): %0d of %0d samples had an unknown control output", resets, unknown, samples);
     end
     $finish;
   end
