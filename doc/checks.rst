@@ -128,15 +128,14 @@ minimum length of that section, 16 ns at the nominal clocks.
      - Test
      - Last passed
    * - Each reset alone, in mid-traffic
-     - ``+test=reset_core``, core reset over a register transfer: 28 core
+     - ``+test=reset_core``, core reset over a register transfer: 21 core
        resets with all four lanes and both streams moving and a register write
        in flight, every fourth one with the array halted.
        ``+test=array``, a core reset in the middle of a whole-array run with
-       register-file writes in flight. ``+test=reset_cfg``: 16 register port
+       register-file writes in flight. ``+test=reset_cfg``: 14 register port
        resets over a register write while the streams keep moving, and the run
        fails if the array stops.
-     - top-signoff-first (bench and gate-level), bench again at commit
-       ``c3df0d8``
+     - bench at commit ``27aafc9``
    * - An access in the first cycle after each reset ends
      - ``+test=reset_core``, first access after a core reset: a register
        request is raised in the first cfg_clk cycle after the release, and the
@@ -148,29 +147,48 @@ minimum length of that section, 16 ns at the nominal clocks.
    * - The resets at their minimum length, alone and together
      - ``+test=reset_core`` (core alone), ``+test=reset_cfg`` (register port
        alone), ``+test=reset_both`` (both at once), and both at once at the
-       start of ``+test=reset_core``
+       start of the other runs. Every pulse lasts exactly 16.000 ns. The fall
+       is placed so that neither it nor the release lies within 30 ps of an
+       edge of either clock, so the synchronizers and the testbench's edge
+       counters never see the pin change in the time step of an edge.
      - as above
    * - The resets at their minimum length from a random start state
-     - ``+test=reset_core`` starts with both resets at their minimum length,
-       but only after the power-on reset, so not from a random state (see
-       below)
-     - not covered
+     - The first reset of every run meets the start state, with stream beats
+       offered at random: in ``+test=reset_core`` the core reset alone, in
+       ``+test=reset_cfg`` the register port reset alone and then the core
+       reset alone, in the other ten runs both at once. The gate-level runs
+       of ``signoff`` start from three random states and from all ones, and
+       the RTL run from zeros. Each domain is compared with the model from
+       the edge at which its reset has forced the handshake outputs low. After
+       the core reset alone, csr_rdata is compared from the first acknowledge
+       on, since no reset has cleared it.
+     - bench and gate-level at commit ``27aafc9``
    * - The resets in each cycle of a transfer between the clocks
-     - ``+test=reset_core``: the core reset asserted in each of 28 core
-       cycles from csr_req on (37 ps to 32.2 ns after it rises), at a phase
-       that moves by an eighth of a cycle each time, over a register write,
-       and at 28 points 487 ps apart, from 1.5 to 14.6 ns, over a read of ID.
-       ``+test=reset_cfg`` and ``+test=reset_both``: the register port reset,
-       alone or with the core reset, at two points in each of eight cfg_clk
-       cycles of a write.
-     - as above
+     - ``+test=reset_core`` and ``+test=reset_both``: the core reset, alone or
+       with the register port reset, at one point in each core_clk cycle of a
+       register write, counted back from the transfer's close to the cycle of
+       csr_req, and one cycle after the close (21 points). The close is the
+       cfg_clk edge at which the cfg side sees the core's acknowledge flag low
+       again, 22 ns after csr_req at the nominal clocks. The point in the
+       closing cycle falls 206 ps (core alone) and 106 ps (both) before it.
+       ``+test=reset_core`` also puts the core reset at 28 points 487 ps
+       apart, from 1.5 to 14.6 ns after csr_req, over a read of ID.
+       ``+test=reset_cfg``: the register port reset 113 ps after each edge of
+       cfg_clk, from csr_req to 26.1 ns after it (14 points), the nearest one
+       1.9 ns before the close. Each sweep fails if no point falls in the last
+       cycle before a close or none after one.
+     - bench at commit ``27aafc9``
    * - No control output unknown after reset
      - ``make check-reset-x``: Icarus, four-state RTL of the top and of a
-       lone tile, both resets held for 40 core cycles with every data input
-       unknown, then 400 samples of csr_ack, tready, tvalid, tlast, scan_out
-       and the tile's link valid bits
-     - commit ``c3df0d8`` (and at the RTL freeze); fails on the planted
-       fault in top-signoff-first
+       lone tile from an all-unknown state, with every data input unknown.
+       Three cases: the core reset alone, the register port reset alone and
+       both together, each exactly 16 ns, then 400 samples of csr_ack, tready,
+       tvalid, tlast, scan_out and the tile's link valid bits. After the
+       register port reset alone the core domain is still unknown, so only
+       csr_ack and scan_out are sampled in that case.
+     - commit ``889e5f9``; the planted fault fails the core and both cases,
+       and a trial with csr_ack kept through the reset failed the register
+       port case
    * - A scan shift through every chain of the tile, final netlist
      - ``make check-scan-tile``: four chains of 823 and 824 flops
      - final database of tile-drt-clean, again at commit ``c3df0d8``
@@ -184,22 +202,20 @@ write_verilog, without taps, decaps and fill, as the final stages do.
 
 These parts are not covered, or only in part:
 
-- No reset of the minimum length acts on a random start state. The only reset
-  that meets the simulator's random state is the power-on reset, which holds
-  both pins for 16 core cycles (about 19 ns). The reset of minimum length at
-  the start of ``+test=reset_core`` follows it, so it starts from the reset
-  state with 20 cycles of stream input that the disabled lanes ignore. Neither
-  reset alone is applied to a random state.
-- The pulses of ``+test=reset_core``, ``reset_cfg`` and ``reset_both`` last
-  16.0 to 16.4 ns, because the release is moved clear of both clocks' edges.
-  Some of them span one cfg_clk edge more than the minimum.
-- With both resets together, the 16 points sit at two phases of each cfg_clk
-  cycle, so they meet at most 16 of the about 27 core_clk cycles of the write,
-  not each of them.
-- The core reset's sweep over a write ends 32.2 ns after csr_req. Whether that
-  reaches the last cycle of the handshake's return, when the cfg side sees the
-  core's acknowledge flag fall, has not been measured.
-- ``check-reset-x`` runs on the RTL only, with both resets together and held
-  well past their minimum. It does not apply either reset alone.
+- The RTL run starts from zeros, so only the gate-level runs give the first
+  reset a random start state, and only at three seeds and all ones.
+- The close of a transfer is read from the reference model's cfg side, since
+  the design shows its synchronized acknowledge flag at no port. The model's
+  csr_ack is compared with the design's in every cycle. The sweeps are sized
+  from the longest transfer seen in the run, 22 ns in all three runs at the
+  nominal clocks, and were not tried at other clock ratios.
+- The testbench checks that csr_ack is low from the third cfg_clk edge after
+  cfg_rst_n falls. The specification says from the second edge, but the design
+  and the model both raise an acknowledge that is already due in the cycle that
+  begins at the second edge, because csr_ack is a register that the reset
+  clears at the next edge. With the check moved to the second edge,
+  ``+test=reset_cfg`` fails at 2342 ns with seed 1.
+- ``check-reset-x`` runs on the RTL only. It samples control outputs, not
+  data, and in the register port case only csr_ack and scan_out.
 - ``check-scan-top`` runs in Verilator, which is two-state, so it shows the
   chains' order and length but cannot show an unknown value.
