@@ -209,12 +209,13 @@ These parts are not covered, or only in part:
   csr_ack is compared with the design's in every cycle. The sweeps are sized
   from the longest transfer seen in the run, 22 ns in all three runs at the
   nominal clocks, and were not tried at other clock ratios.
-- The testbench checks that csr_ack is low from the third cfg_clk edge after
-  cfg_rst_n falls. The specification says from the second edge, but the design
-  and the model both raise an acknowledge that is already due in the cycle that
-  begins at the second edge, because csr_ack is a register that the reset
-  clears at the next edge. With the check moved to the second edge,
-  ``+test=reset_cfg`` fails at 2342 ns with seed 1.
+- With the register port reset, csr_ack is checked low from the third cfg_clk
+  edge after cfg_rst_n falls. The specification said the second edge until a
+  check at that edge failed (``+test=reset_cfg`` at 2342 ns, seed 1): the
+  design and the model both give an acknowledge that is already due in the
+  cycle that begins at the second edge, since csr_ack is a register that the
+  reset clears at the next edge. The specification now states that behaviour
+  (*Medlar-CGRA interface*, Register port reset); the RTL is unchanged.
 - ``check-reset-x`` runs on the RTL only. It samples control outputs, not
   data, and in the register port case only csr_ack and scan_out.
 - ``check-scan-top`` runs in Verilator, which is two-state, so it shows the

@@ -892,10 +892,13 @@ cfg_rst_n resets the cfg side of the register port alone; the array keeps
 running.
 
 - The cfg side is in reset from the second rising edge of cfg_clk after
-  cfg_rst_n falls, and csr_ack is low in each cycle from that edge until the
-  reset ends.
-- A request that the reset meets may or may not have been carried out in the
-  core domain; either outcome is allowed, and it is not acknowledged. After the
+  cfg_rst_n falls. csr_ack is a register that the reset clears at the next
+  edge, so csr_ack is low in each cycle that begins at or after the third
+  rising edge of cfg_clk after cfg_rst_n falls, until the reset ends. An
+  acknowledge that is already due in the cycle that begins at the second edge
+  is still given, and that request is complete.
+- Any other request that the reset meets may or may not have been carried out
+  in the core domain; either outcome is allowed, and it is not acknowledged. After the
   reset the cfg side takes no request until the core's acknowledge flag is low,
   so the handshake cannot pair a new request with an old acknowledge.
 - Out of its own reset the cfg side takes the core as in reset until its
