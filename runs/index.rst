@@ -209,3 +209,13 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - 16,719
      - 2,589
+   * - `tile-eco-second <tile-eco-second.rst>`_
+     - cgra_tile
+     - repair on extracted wires, every net rerouted, final
+     - -16.4
+     - -46.4
+     - -3.5
+     - 0
+     - 0
+     - 32,244
+     - 4,357

@@ -4,7 +4,7 @@ source flow/tile/stage.tcl
 
 set result_dir $::env(RESULT_DIR)
 set corners {ss tt ff}
-open_stage $result_dir/10_route.odb $corners
+open_stage $result_dir/10_eco.odb $corners
 
 # DATABASE
 # The database and the DEF are written before extraction, which drops the router's patches.
