@@ -219,3 +219,13 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 0
      - 32,244
      - 4,357
+   * - `top-route-third <top-route-third.rst>`_
+     - cgra_top
+     - routed, final, sign-off of the layout groups
+     - +142.9
+     - 0
+     - -19.2
+     - 0
+     - 0 (router); deck not yet run
+     - 16,719
+     - 2,589
