@@ -229,3 +229,13 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 0 (router); deck not yet run
      - 16,719
      - 2,589
+   * - `top-ir-bumps <top-ir-bumps.rst>`_
+     - cgra_top
+     - static IR drop at bumps, tiles drawing their own power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16,084
+     - 2,388
