@@ -50,11 +50,12 @@ or on an input it cannot read, and has been seen to fail on a bad input.
      - at most 32% of cells
      - a tile database with one SLVT cell over the limit
    * - ``check-floorplan-top``
-     - tile places, channel widths, the notch, link pin pairs, and the tile's
-       utilization and aspect
+     - tile places, channel widths, the notch, link pin pairs, the tile's
+       utilization and aspect, and the order and length of every scan chain
      - channels at most 12 um, tiles R0 on their grid, 52% starting
        utilization, aspect within 1.2:1
-     - a top database with tile (1,2) moved east by one site
+     - a top database with tile (1,2) moved east by one site, and one with a
+       flop taken out of chain 3
    * - ``tile-check-floorplan``
      - the tile's utilization, aspect, pin sides, routing layers and scan
        enables (also run in CI on the globally placed tile)

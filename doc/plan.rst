@@ -654,6 +654,16 @@ tile's clock pin with the insertion delay from the tile's Liberty model. The
 top's own core_clk registers (hub, stages, adapters and the core side of the
 register port) are balanced to the tiles' insertion delay, so that a path
 between the top and a tile sees the same skew as a hop between two tiles.
+Each unit of the top (each stream adapter, the hub and each distribution
+group) has a branch of its own, with its gated and ungated registers on
+separate nets. The ungated registers are padded to the mean of the unit's
+gated ones and every unit to the latest, so that the port registers of one
+interface arrive together.
+
+Flat timing reads hold across a tile pin up to 12 ps worse than the tile's
+Liberty model does, because the model leaves out the wire from the tile's clock
+pin. The top's hold repair therefore keeps 25 ps more on paths into and out of
+tile pins than on its own paths.
 
 Skew between tile clock pins is kept small. Link hops are short
 register-to-register paths between tiles, and they fail hold first. Inside the
