@@ -330,9 +330,10 @@ module cgra_tb;
     cfg_fall_cfg_edges = 0;
 
   // Handshakes stay low from the second core edge after the fall until the release
-  // has passed its synchronizer.
+  // has passed its synchronizer. In test mode the pin acts directly, from the first edge.
   always @(negedge core_clk) begin
-    if (judge_core && !test_mode && ((!core_rst_n && core_fall_core_edges >= 2) || (core_rst_n && core_rise_core_edges < 2))) begin
+    if (judge_core && ((!core_rst_n && core_fall_core_edges >= (test_mode ? 1 : 2)) ||
+                       (core_rst_n && !test_mode && core_rise_core_edges < 2))) begin
       reset_rule_checks++;
       for (int k = 0; k < 4; k++)
         if (dut_in_tready[k] !== 1'b0 || mdl_in_tready[k] !== 1'b0)
@@ -344,13 +345,13 @@ module cgra_tb;
   end
 
   always @(negedge cfg_clk) begin
-    if (judge_cfg && !test_mode) begin
-      if ((!core_rst_n && core_fall_cfg_edges >= 4) || (core_rst_n && core_rise_cfg_edges < 2)) begin
+    if (judge_cfg) begin
+      if (!test_mode && ((!core_rst_n && core_fall_cfg_edges >= 4) || (core_rst_n && core_rise_cfg_edges < 2))) begin
         reset_rule_checks++;
         if (dut_csr_ack !== 1'b0 || mdl_csr_ack !== 1'b0)
           fail("csr_ack raised while the core domain is in reset");
       end
-      if (!cfg_rst_n && cfg_fall_cfg_edges >= 3) begin
+      if (!cfg_rst_n && cfg_fall_cfg_edges >= (test_mode ? 1 : 3)) begin
         reset_rule_checks++;
         if (dut_csr_ack !== 1'b0 || mdl_csr_ack !== 1'b0)
           fail("csr_ack raised during the register port reset");
@@ -1209,6 +1210,76 @@ module cgra_tb;
   endfunction
 
   // COLLISIONS AND ORDERING
+  // REGISTER WRITE OVER A STALL
+  // Lane 2 runs west and south from (1,3) to tile (0,1), where one write port takes each
+  // word into entry 7 + port and read port 0 returns the entry, XORed with the word then
+  // arriving. A HALT pulse in mid-packet leaves the next word waiting at the write operand
+  // through every stall cycle, and the entry must still get the word taken in the step.
+  localparam int STALL_TILE = 4;
+  localparam logic [15:0] STALL_SEED_WORD = 16'hA5C3;
+
+  function automatic void stall_route(output tile_ctx_t contexts [16]);
+    for (int t = 0; t < 16; t++)
+      contexts[t] = idle_ctx();
+    contexts[tile_number(1, 3)].first[DIR_W] = 5'(link_source(DIR_E));
+    contexts[tile_number(1, 3)].first[DIR_E] = 5'(link_source(DIR_W));
+    contexts[tile_number(0, 3)].first[DIR_S] = 5'(link_source(DIR_E));
+    contexts[tile_number(0, 3)].first[DIR_E] = 5'(link_source(DIR_S));
+    contexts[tile_number(0, 2)].first[DIR_S] = 5'(link_source(DIR_N));
+    contexts[tile_number(0, 2)].first[DIR_N] = 5'(link_source(DIR_S));
+  endfunction
+
+  task automatic register_stall_setup();
+    tile_ctx_t contexts [16];
+    word_q in2;
+    for (int t = 0; t < 16; t++)
+      contexts[t] = idle_ctx();
+    contexts[STALL_TILE].constant = STALL_SEED_WORD;
+    for (int port = 0; port < 3; port++) begin
+      contexts[STALL_TILE].sel[SNK_RFW0 + port] = 5'(SRC_CONST);
+      contexts[STALL_TILE].rf_write[port] = 5'(7 + port);
+    end
+    contexts[UNIT2] = pass_ctx(1);
+    in2 = test_words(4, 23);
+    run_case_contexts("stall entries set-up", contexts, test_words(4, 25), in2, dont_care(0), checked(in2));
+  endtask
+
+  task automatic register_write_over_stall(int port);
+    tile_ctx_t contexts [16];
+    word_q in2;
+    want_q want;
+    longint taken;
+    longint beats_before;
+    stall_route(contexts);
+    contexts[STALL_TILE].sel[SNK_RFW0 + port] = 5'(link_source(DIR_N));
+    contexts[STALL_TILE].rf_write[port] = 5'(7 + port);
+    contexts[STALL_TILE].rf_read[0] = 5'(7 + port);
+    contexts[STALL_TILE].sel[SNK_ALU0_A] = 5'(SRC_RF0);
+    contexts[STALL_TILE].sel[SNK_ALU0_B] = 5'(link_source(DIR_N));
+    contexts[STALL_TILE].alu_op[0] = 4'(OP_XOR);
+    contexts[STALL_TILE].first[DIR_N] = 5'(SRC_ALU0);
+    in2 = test_words(48, 31 + 2 * port);
+    foreach (in2[j])
+      want.push_back({1'b1, ((j < 2) ? STALL_SEED_WORD : in2[j-2]) ^ in2[j]});
+
+    // The FIFO holds four beats before the swap, so a sixth beat taken means words are moving.
+    taken = in_beats_taken[2];
+    beats_before = out_beats[1];
+    fork
+      run_case_contexts($sformatf("register write port %0d over a stall", port), contexts,
+                        test_words(4, 27), in2, dont_care(0), want);
+      begin
+        wait (in_beats_taken[2] >= taken + 6);
+        csr_write(REG_CTRL, 32'h351);
+        checks++;
+        if (out_beats[1] - beats_before >= 10)
+          fail($sformatf("HALT set after the packet through tile (0,1) had passed, port %0d", port));
+        core_cycles(6);
+        csr_write(REG_CTRL, 32'h350);
+      end
+    join
+  endtask
+
   task automatic test_collisions();
     int group_errors;
     tile_ctx_t c0;
@@ -1345,6 +1416,13 @@ module cgra_tb;
         want.push_back({1'b1, in0[j-3][7:0], in0[j][7:0]});
     run_case("register write ports", c0, pass_ctx(1), in0, in2, want, checked(in2));
     group_done("register write priority and read", group_errors);
+
+    // register writes in tile (0,1) held across a HALT stall
+    group_errors = errors;
+    register_stall_setup();
+    for (int port = 0; port < 3; port++)
+      register_write_over_stall(port);
+    group_done("register write held over a stall", group_errors);
 
     // link output with both selects valid: the first is sent
     group_errors = errors;
@@ -2082,6 +2160,65 @@ module cgra_tb;
     csr_expect("ID after both resets", REG_ID, ID_VALUE);
     expect_equal("handshake edge violations", edge_violations, 0);
     group_done("both resets over a transfer", group_errors);
+    test_mode_resets();
+  endtask
+
+  // RESETS IN TEST MODE
+  // With test_mode high each reset pin acts at the first edge of its own clock after it
+  // falls. The core reset meets every lane with tready high, and the register port reset
+  // falls in the cycle before a due acknowledge, which must then not be given.
+  task automatic test_mode_resets();
+    int group_errors;
+    logic [31:0] value;
+    longint due_cycle;
+
+    group_errors = errors;
+    for (int k = 0; k < 4; k++)
+      in_mode[k] = IN_IDLE;
+    core_cycles(60);
+    for (int k = 0; k < 4; k++)
+      expect_equal($sformatf("axis_in%0d_tready before the core reset", k), dut_in_tready[k], 1'b1);
+    avoid_edges();
+    test_mode = 1'b1;
+
+    // core reset
+    fork
+      reset_pulse(1'b1, 1'b0);
+      begin
+        wait (core_rst_n === 1'b0);
+        @(posedge core_clk);
+        @(negedge core_clk);
+        for (int k = 0; k < 4; k++)
+          expect_equal($sformatf("axis_in%0d_tready one edge into a core reset in test mode", k), dut_in_tready[k], 1'b0);
+      end
+    join
+
+    // register port reset over a due acknowledge
+    fork
+      csr_read(REG_ID, value);
+      begin
+        do
+          @(negedge cfg_clk);
+        while (!(model.u_csr.request_flag === 1'b1 && model.u_csr.acknowledge_seen === 1'b1));
+        due_cycle = cfg_cycle;
+        avoid_edges();
+        fork
+          reset_pulse(1'b0, 1'b1);
+          begin
+            wait (cfg_rst_n === 1'b0);
+            expect_equal("register port reset placed before the due acknowledge", cfg_cycle, due_cycle);
+            @(posedge cfg_clk);
+            @(negedge cfg_clk);
+            expect_equal("csr_ack one edge into a register port reset in test mode", dut_csr_ack, 1'b0);
+          end
+        join
+      end
+    join
+    expect_equal("ID read held across the register port reset", value, ID_VALUE);
+
+    avoid_edges();
+    test_mode = 1'b0;
+    group_done("resets acting at the first edge in test mode", group_errors);
   endtask
 
   // STALLS AND BACK-PRESSURE
