@@ -239,3 +239,13 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - 16,084
      - 2,388
+   * - `tile-eco-incremental <tile-eco-incremental.rst>`_
+     - cgra_tile
+     - trial: repair with untouched wires kept, routing stopped
+     - +10.1 (before rerouting)
+     - -
+     - +8.0 (before rerouting)
+     - 0
+     - 6,085 after five passes, stopped
+     - 32,244
+     - 4,357
