@@ -36,6 +36,9 @@ tile-eco-second)::
         to u_out_adapter0.stall_reg$_DFF_P_/SI; 13 of 7,874 endpoints miss, by 132.2 ps in all
   FAIL  lvs: gds/cells, cgra_tile is not drawn as in its library (the GDS then held
         the tile from before its repair stage)
+  OPEN  drc: the deck on 383 of 1,911 windows (8,900 s) finds no marker outside the
+        16 rules that stock blocks break too, so no V6.S.1-2-3 marker (28,812 before);
+        only gds/cells fails, for the same tile GDS as lvs
 
 With scan_in[c] on tile 2c as in the RTL, equiv and rtl now compare every
 macro input and pass, so their ``tool:`` rows are gone. The hold misses are all
