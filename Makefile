@@ -33,7 +33,7 @@ signoff:
 	@failed=""; \
 	for level in cgra_tile cgra_top; do \
 	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level > build/signoff_logs/$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml --record --out build/signoff/$$level > build/signoff_logs/$$level.log 2>&1; \
 	  tail -1 build/signoff_logs/$$level.log; \
 	  tail -1 build/signoff_logs/$$level.log | grep -q "SIGNOFF PASS" || failed="$$failed $$level"; \
 	done; \

@@ -730,6 +730,14 @@ slew stable across corners. Synthesis maps to LVT. The flow may swap a cell on
 a failing setup path to SLVT, and SLVT cells must stay at or below 32% of the
 cells at each level.
 
+After the last routing, the remaining setup and hold misses are fixed by Vt
+swaps alone, since a cell and its twin in another Vt have the same footprint
+and pin shapes, so the wires stay as they are. Data cells on paths under the
+setup target go to SLVT. Cells on paths under the hold target go to RVT where
+their setup slack is at least 60 ps, and a scan flop goes to RVT where a shift
+path has no cell between two flops. Clock gates and the clock tree are never
+swapped.
+
 Implementation
 --------------
 

@@ -49,7 +49,7 @@ define top_run
 endef
 
 .PHONY: top top-synth top-floorplan top-pins top-pdn top-scan top-place top-cts top-global-route top-route \
-  top-final top-gds top-clean top-inputs
+  top-eco top-final top-gds top-clean top-inputs
 
 # Stamps are rewritten only when an input's content changes, so a stage
 # reruns exactly when one of its inputs has changed.
@@ -97,14 +97,25 @@ TOP_BACKEND := flow/top/backend.tcl /opt/signoff/sdc.tcl
 $(eval $(call top_stage,7_cts,$(TOP_DIR)/6_place.odb,$(TOP_BACKEND),1h))
 $(eval $(call top_stage,8_global_route,$(TOP_DIR)/7_cts.odb,$(TOP_BACKEND),2h))
 $(eval $(call top_stage,9_route,$(TOP_DIR)/8_global_route.odb,$(TOP_BACKEND),6h))
-$(eval $(call top_stage,10_final,$(TOP_DIR)/9_route.odb,$(TOP_BACKEND),1h))
+
+# POST-ROUTE REPAIR
+# The routed wires are extracted in a session of their own, and the repair times on
+# them. It swaps Vts and adds hold buffers, whose nets alone are routed again.
+$(TOP_DIR)/9_extract.stamp: top-inputs $(TOP_DIR)/9_route.odb $(TOP_TILE_MADE)
+	@$(STAMP) $@ $(TOP_DIR)/9_route.odb flow/top/9_extract.tcl $(TOP_COMMON) $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
+
+$(TOP_DIR)/9_route.spef: $(TOP_DIR)/9_extract.stamp
+	$(call top_run,9_extract,1h,$(OPENROAD) flow/top/9_extract.tcl)
+
+$(eval $(call top_stage,9_eco,$(TOP_DIR)/9_route.spef,$(TOP_BACKEND) flow/common/vt_swap.tcl $(TOP_DIR)/9_route.odb,3h))
+$(eval $(call top_stage,10_final,$(TOP_DIR)/9_eco.odb,$(TOP_BACKEND),1h))
 
 # Detailed routing runs on the tile's eight routing threads and cores.
-$(TOP_DIR)/9_route.odb: private TOP_CPUS := $(ROUTE_CPUS)
-$(TOP_DIR)/9_route.odb: private THREADS := $(ROUTE_THREADS)
+$(TOP_DIR)/9_route.odb $(TOP_DIR)/9_eco.odb: private TOP_CPUS := $(ROUTE_CPUS)
+$(TOP_DIR)/9_route.odb $(TOP_DIR)/9_eco.odb: private THREADS := $(ROUTE_THREADS)
 
 # A constraint that names nothing only warns in OpenSTA, so the logs are searched.
-TOP_CHECKED := 7_cts 8_global_route 9_route 10_final
+TOP_CHECKED := 7_cts 8_global_route 9_route 9_eco 10_final
 $(foreach stage,$(TOP_CHECKED),$(TOP_DIR)/$(stage).checked): $(TOP_DIR)/%.checked: $(TOP_DIR)/%.odb
 	@if grep -E 'STA-0(349|351|353|361|363|366)\]' $(TOP_LOGS)/$*.log; then \
 	  echo "cgra_top: a constraint in $* matches nothing"; exit 1; fi
@@ -117,6 +128,7 @@ $(TOP_VIEWS): $(TOP_DIR)/10_final.odb
 top-cts: $(TOP_DIR)/7_cts.checked
 top-global-route: $(TOP_DIR)/8_global_route.checked
 top-route: $(TOP_DIR)/9_route.checked
+top-eco: $(TOP_DIR)/9_eco.checked
 top-final: $(TOP_DIR)/10_final.checked $(TOP_VIEWS)
 
 # GDS

@@ -26,8 +26,8 @@ report=$out/clock_skew.rpt
 {
   echo "Clock arrivals at SS in ps: late rise arrival from the clock port, with the SDC's derate."
   echo "No limit is applied, because the specification sets none for these spreads."
-  echo "The flat rows leave out the top's wire to each tile clock pin, which OpenSTA annotates"
-  echo "from one side of the pin only. The top rows, on the tile's Liberty model, include it."
+  echo "The flat rows read the top's SPEF and each tile's SPEF by instance, as flat timing does."
+  echo "The top rows read the tiles by their Liberty model."
   for level in tile top flat; do
     echo
     cat "$out/$level.txt" 2>/dev/null

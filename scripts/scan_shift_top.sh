@@ -41,8 +41,8 @@ grep -q '^module cgra_tile' "$out/tile.v" || fail "no module cgra_tile in $tile_
 # The integrated clock gate has no Liberty function, so its model comes from tests/cases.
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 {
-  for vt in L SL; do
-    case $vt in L) name=LVT ;; SL) name=SLVT ;; esac
+  for vt in L SL R; do
+    case $vt in L) name=LVT ;; SL) name=SLVT ;; R) name=RVT ;; esac
     for group in AO OA SIMPLE; do
       echo "read_liberty -ignore_miss_func -ignore_miss_dir $lib_dir/asap7sc7p5t_${group}_${name}_TT_nldm_211120.lib.gz"
     done

@@ -6,7 +6,7 @@ set result_dir $::env(RESULT_DIR)
 set corners {ss tt ff}
 set clock_slew_target_ps 50         ;# the limit is 60 ps at TT, SS reads a few ps more
 set clock_split_buffer BUFx12f_ASAP7_75t_L
-set eco_slew_margin 10              ;# percent
+set eco_slew_margin 30              ;# percent, rerouting raised slews by up to 23%
 set eco_setup_margin_ps 10          ;# rerouting the repaired nets cost up to 10 ps in trials
 set eco_hold_margin_ps 8            ;# 5 ps kept for flat timing at the top, 3 ps for rerouting
 open_stage $result_dir/10_route.odb $corners

@@ -4,7 +4,7 @@ source flow/tile/stage.tcl
 
 set result_dir $::env(RESULT_DIR)
 set corners {ss tt ff}
-open_stage $result_dir/10_eco.odb $corners
+open_stage $result_dir/10_trim.odb $corners
 
 # DATABASE
 # The database and the DEF are written before extraction, which drops the router's patches.
@@ -12,7 +12,8 @@ global_connect
 check_placement -verbose
 save_stage $result_dir/11_final.odb
 write_def $result_dir/11_final.def
-write_verilog -remove_cells [concat $tap_cell $fill_cells [lmap cell $fill_cells {regsub {_L$} $cell _SL}]] $result_dir/11_final.v
+write_verilog -remove_cells [concat $tap_cell $fill_cells [lmap cell $fill_cells {regsub {_L$} $cell _SL}] \
+  [lmap cell $fill_cells {regsub {_L$} $cell _R}]] $result_dir/11_final.v
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X

@@ -93,8 +93,14 @@ $(TILE_STAMPS)/10_eco.hash: FORCE $(TILE_STAMPS)/10_extract.hash
 $(TILE_STAMPS)/10_eco_route.hash: FORCE $(TILE_STAMPS)/10_eco.hash
 	@$(STAMP) $@ --text "$(ROUTE_THREADS)" flow/tile/10_eco_route.tcl $(TILE_COMMON) $(TILE_STAMPS)/10_eco.hash
 
-$(TILE_STAMPS)/11_final.hash: FORCE $(TILE_STAMPS)/10_eco_route.hash
-	@$(STAMP) $@ flow/tile/11_final.tcl $(TILE_BACKEND) $(TILE_STAMPS)/10_eco_route.hash
+$(TILE_STAMPS)/10_eco_extract.hash: FORCE $(TILE_STAMPS)/10_eco_route.hash
+	@$(STAMP) $@ flow/tile/10_extract.tcl $(TILE_COMMON) $(TILE_STAMPS)/10_eco_route.hash
+
+$(TILE_STAMPS)/10_trim.hash: FORCE $(TILE_STAMPS)/10_eco_extract.hash
+	@$(STAMP) $@ --text "$(ROUTE_THREADS)" flow/tile/10_trim.tcl flow/common/vt_swap.tcl $(TILE_BACKEND) $(TILE_STAMPS)/10_eco_extract.hash
+
+$(TILE_STAMPS)/11_final.hash: FORCE $(TILE_STAMPS)/10_trim.hash
+	@$(STAMP) $@ flow/tile/11_final.tcl $(TILE_BACKEND) $(TILE_STAMPS)/10_trim.hash
 
 $(TILE_STAMPS)/11_gds.hash: FORCE $(TILE_STAMPS)/11_final.hash
 	@$(STAMP) $@ --text "$(TILE_LEFS) $(TILE_GDS)" flow/tile/gds.py flow/tile/route_image.py $(TILE_STAMPS)/11_final.hash
@@ -149,8 +155,8 @@ $(TILE_DIR)/10_route.odb: $(TILE_STAMPS)/10_route.hash | $(TILE_DIR)/9_global_ro
 	$(call run_stage,10_route,$(OPENROAD) flow/tile/10_route.tcl)
 
 # POST-ROUTE REPAIR
-# The routed wires are extracted, the repair runs on them, and the router then routes
-# only the nets that the repair touched.
+# The routed wires are extracted and the repair runs on them. The router then routes
+# every net again, on a new global route.
 $(TILE_DIR)/10_route.spef: $(TILE_STAMPS)/10_extract.hash | $(TILE_DIR)/10_route.odb
 	$(call run_stage,10_extract,EXTRACT_DB=10_route.odb EXTRACT_SPEF=10_route.spef $(OPENROAD) flow/tile/10_extract.tcl)
 
@@ -164,7 +170,19 @@ $(TILE_DIR)/10_eco.odb: private THREADS := $(ROUTE_THREADS)
 $(TILE_DIR)/10_eco.odb: $(TILE_STAMPS)/10_eco_route.hash | $(TILE_DIR)/10_eco_placed.odb
 	$(call run_stage,10_eco_route,$(OPENROAD) flow/tile/10_eco_route.tcl)
 
-$(TILE_DIR)/11_final.odb: $(TILE_STAMPS)/11_final.hash | $(TILE_DIR)/10_eco.odb
+# Vt swaps on the rerouted tile, timed on its own extraction, keep every pin shape.
+# Buffers for what is left are routed on their own nets, among the kept wires.
+$(TILE_DIR)/10_eco.spef: $(TILE_STAMPS)/10_eco_extract.hash | $(TILE_DIR)/10_eco.odb
+	$(call run_stage,10_eco_extract,EXTRACT_DB=10_eco.odb EXTRACT_SPEF=10_eco.spef $(OPENROAD) flow/tile/10_extract.tcl)
+
+$(TILE_DIR)/10_trim.odb: private STAGE_TIMEOUT := $(ROUTE_TIMEOUT)
+$(TILE_DIR)/10_trim.odb: private TILE_CPUS := $(ROUTE_CPUS)
+$(TILE_DIR)/10_trim.odb: private THREADS := $(ROUTE_THREADS)
+$(TILE_DIR)/10_trim.odb: $(TILE_STAMPS)/10_trim.hash | $(TILE_DIR)/10_eco.spef
+	$(call run_stage,10_trim,$(OPENROAD) flow/tile/10_trim.tcl)
+	$(call check_sdc_matches,10_trim)
+
+$(TILE_DIR)/11_final.odb: $(TILE_STAMPS)/11_final.hash | $(TILE_DIR)/10_trim.odb
 	$(call run_stage,11_final,$(OPENROAD) flow/tile/11_final.tcl)
 	$(call check_sdc_matches,11_final)
 
@@ -182,7 +200,7 @@ $(TILE_DIR)/abstract/cgra_tile.lef: $(TILE_STAMPS)/12_abstract.hash | $(TILE_DIR
 
 # TARGETS
 .PHONY: tile tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-stitch tile-cts \
-  tile-global-route tile-route tile-eco tile-final tile-gds tile-abstract tile-check-floorplan ci-tile clean-tile FORCE
+  tile-global-route tile-route tile-eco tile-trim tile-final tile-gds tile-abstract tile-check-floorplan ci-tile clean-tile FORCE
 tile: tile-gds tile-abstract tile-check-floorplan
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
@@ -195,6 +213,7 @@ tile-cts: $(TILE_DIR)/8_cts.odb
 tile-global-route: $(TILE_DIR)/9_global_route.odb
 tile-route: $(TILE_DIR)/10_route.odb
 tile-eco: $(TILE_DIR)/10_eco.odb
+tile-trim: $(TILE_DIR)/10_trim.odb
 tile-final: $(TILE_DIR)/11_final.odb
 tile-gds: $(TILE_DIR)/11_final.gds
 tile-abstract: $(TILE_DIR)/abstract/cgra_tile.lef

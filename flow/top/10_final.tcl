@@ -1,7 +1,7 @@
 source flow/top/load.tcl
 source flow/top/backend.tcl
 set ::clock_tree_built 1
-open_top_stage $result_dir/9_route.odb
+open_top_stage $result_dir/9_eco.odb
 
 # DATABASE AND VIEWS
 # The database and the DEF are written before extraction, which drops the router's
