@@ -192,14 +192,15 @@ minimum length of that section, 16 ns at the nominal clocks.
        port case
    * - A scan shift through every chain of the tile, final netlist
      - ``make check-scan-tile``: four chains of 823 and 824 flops
-     - final database of tile-drt-clean, again at commit ``c3df0d8``
+     - final database of tile-trim-first
    * - A scan shift through every chain of the top, final netlists
      - ``make check-scan-top``: nine chains, 6,961 to 6,968 flops on the core
        chains and 87 on chain 8
-     - final database of top-route-second
+     - final databases of top-eco-first and tile-trim-first
 
 Both scan checks write their netlists from the final databases with
-write_verilog, without taps, decaps and fill, as the final stages do.
+write_verilog, without taps, decaps and fill, as the final stages do. The cell
+models include the RVT cells that the last stages place for hold.
 
 These parts are not covered, or only in part:
 

@@ -249,3 +249,33 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 6,085 after five passes, stopped
      - 32,244
      - 4,357
+   * - `tile-trim-first <tile-trim-first.rst>`_
+     - cgra_tile
+     - Vt swaps and buffers after the reroute, final
+     - +21.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 32,405
+     - 4,404
+   * - `top-eco-first <top-eco-first.rst>`_
+     - cgra_top
+     - hold repair after routing, final
+     - +142.8
+     - 0
+     - +3.3
+     - 0
+     - 0 (router); deck not run
+     - 16,729
+     - 2,590
+   * - `top-signoff-second <top-signoff-second.rst>`_
+     - cgra_top
+     - sign-off of the layout groups, repaired tile's views
+     - +142.3
+     - 0
+     - +3.3
+     - -
+     - deck not run
+     - 16,729
+     - 2,590
