@@ -279,3 +279,23 @@ overflow and DRC are given once the run reaches the stage that measures them
      - deck not run
      - 16,729
      - 2,590
+   * - `tile-signoff-second <tile-signoff-second.rst>`_
+     - cgra_tile
+     - sign-off run on the final tile
+     - +21.9
+     - 0
+     - +5.0
+     - -
+     - 0 outside the stock classes
+     - 32,405
+     - 4,372
+   * - `flat-timing-second <flat-timing-second.rst>`_
+     - both
+     - flat timing across the hierarchy
+     - +21.9
+     - 0
+     - -5.0
+     - -
+     - -
+     - 535,209
+     - -

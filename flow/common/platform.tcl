@@ -14,8 +14,9 @@ set vt_tag(LVT) L
 set vt_tag(SLVT) SL
 set vt_tag(RVT) R
 
-# LVT gives flops and the clock tree, SLVT is taken only where timing needs it. RVT is
-# read for the port driver cell of the constraints and is never placed.
+# LVT gives flops and the clock tree, SLVT is taken only where timing needs it. RVT
+# gives the port driver cell of the constraints, and the last repair stage of each
+# level swaps cells on short paths to it for hold. The resizer never picks it.
 set synth_vts {LVT}
 set place_vts {LVT SLVT RVT}
 
