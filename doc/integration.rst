@@ -10,7 +10,7 @@ registers and cycle behaviour are given in *Medlar-CGRA interface*, and the
 derivations behind the figures below in *Medlar-CGRA plan*.
 
 Figures come from the final database of run top-route-second and its sign-off
-run top-signoff-first unless a row names another run.
+run top-signoff-first unless a row or paragraph names another run.
 
 Views
 -----
@@ -240,26 +240,21 @@ with 1% in the tile and 2% in the top (7 mV and 14 mV at 0.70 V).
      - Run
    * - cgra_tile
      - 1%
-     - 0.18%
+     - 0.19%
      - 0.18%
      - ideal at the tile's M6 pins
-     - tile-signoff-first
+     - tile-signoff-second
    * - cgra_top
      - 2%
-     - 1.15%
-     - 1.27%
-     - ideal at the 32 M8 pin shapes on the die's west and east edges
-     - top-signoff-first
+     - 1.31%
+     - 1.22%
+     - bumps on a 50 um grid of each supply on M9, tiles drawing 4.29 mW each
+     - top-ir-bumps
 
-Note that the top's figure is not yet the bump-fed analysis that the budget
-assumes. The sign-off run took its supplies at the block's supply pins, which
-are the M8 straps where they meet the die's west and east edges. The top's drop
-with sources at 50 um bumps on M9 is still open. The top's analysis also draws
-no current for the tiles, because the tile's Liberty views carry no power and
-the sign-off run was given no power figure for them. It counts the top's own
-3.5 mW alone, against 4.3 mW for each of the 16 tiles (tile-signoff-first), so
-the top's figure is far from the drop that the tiles' current through its grid
-will add.
+The top's figure counts the 16 tiles' current through the top's grid, each
+tile drawing the power of its own sign-off run, and takes its sources at the
+bumps that the SoC is to place, generated from the top's DEF on a 50 um grid
+of each supply. The sums are 1.49% on VDD and 1.40% on VSS, against 3%.
 
 Clocks
 ------
@@ -406,55 +401,32 @@ their figures, and the views carry them:
      - Figure
      - Run
    * - cgra_tile
-     - setup at SS
-     - -33.8 ps on 29 endpoints, TNS -460 ps
-     - tile-signoff-first
-   * - cgra_tile
-     - slew, data pins
-     - 39 pins over 320 ps at SS, worst 383 ps
-     - tile-signoff-first
-   * - cgra_tile
      - clock slew at TT
-     - 25 pins over 60 ps, worst 124 ps
-     - tile-signoff-first
+     - 2 of 3,298 clock pins at 69.6 ps against 60 ps
+     - tile-signoff-second
    * - cgra_top
-     - hold at FF
-     - -3.6 ps on 6 link endpoints from the inbound adapters into the tiles
-     - top-signoff-first
+     - the tile abstract that the top was built on
+     - lacks the RVT implant obstructions of the final tile's abstract; the
+       top is to be built again on the final views
+     - top-signoff-second
    * - cgra_top
-     - slew, data pins
-     - 23 pins over 320 ps at SS, worst 384 ps
-     - top-signoff-first
-   * - cgra_top
-     - port-register skew at SS
-     - 99.7 ps against 58.8 ps, worst in outbound adapter 1
-     - top-signoff-first
-   * - cgra_top
-     - clock slew at the lockup latches, TT
-     - 227 ps against 60 ps
-     - top-signoff-first
-   * - cgra_top
-     - DRC, V6 spacing in the top's grid
-     - 28,812 markers, fixed in the grid stage and not yet rebuilt
-     - top-signoff-first
-   * - cgra_top
-     - equivalence and RTL comparison
-     - the 8 tile scan inputs that the scan stitching rewires
-     - top-signoff-first
+     - DRC deck on the GDS merged with the final tile
+     - not run
+     - top-signoff-second
    * - both
-     - flat timing, register-file read ports at SS
-     - -11.4 to -33.6 ps, with nets across tile pins only partly annotated
-     - ``make check-flat-timing``
+     - flat hold at FF
+     - -5.0 ps on inbound stream inputs, a path wholly in the top that the
+       top's own run passes at +3.3 ps
+     - flat-timing-second
 
-The port-register skew bears on the buffer partition directly: until it is
-closed, some of the top's stream registers are clocked up to 99.7 ps away from
-the mean arrival that the 420 ps budget counts from.
+Setup and hold of the tile, and of the top with the final tile's Liberty,
+pass: the tile at +21.9 ps and +5.0 ps, the top at +142.3 ps and +3.3 ps
+(tile-signoff-second, top-signoff-second). Flat timing gives every
+register-file port a non-negative setup slack, the read ports +25.2 ps at
+worst (flat-timing-second).
 
-Beyond those rows, the views themselves have these gaps:
+As to the views themselves:
 
-- The top's LEF obstructs the notch and gives its size as the bounding box.
-- The top's LEF has supply pins only where the grid meets the die's edge, on
-  M1, M2 and M8. It shows none of the M9 straps that the bumps are to land on,
-  so bump placement must read the M9 straps from the DEF or the GDS.
-- The top's IR drop has not been analyzed with sources at the bumps, nor with
-  the tiles' current through the top's grid (see Power).
+- The top's LEF gives its size as the bounding box of the L. Its obstructions
+  cover only the L, so the notch is free, and its supply pins carry the M9
+  straps where the bumps are to land.
