@@ -71,3 +71,17 @@ the apply condition of the context's swap delay:
 
 They pass the 70% bar for control mutants, but each still needs a bench case
 that kills it; none was written in this run.
+
+Trial on the clock slew
+-----------------------
+
+A trial of the last stage, outside make and on six threads, split every clock
+leaf over 55 ps at any corner as the repair stage does (one leaf, two
+buffers), before the slew and hold buffers. The router ended clean, and after
+extraction no clock pin was over 55 ps at any corner, but hold read -12.9 ps at
+FF (-1.7 ps at TT, -1.2 ps at SS) with the functional constraints, against
++5.0 ps without the split. The hold repair had timed the two new clock nets by
+their placement estimate, and their routed wires moved the leaf's arrival. The
+split was therefore not kept. A split has to come before the hold swaps, with
+the new clock nets routed and extracted before hold is repaired, for example
+as a stage of its own ahead of the last one.
