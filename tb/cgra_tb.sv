@@ -1520,6 +1520,100 @@ module cgra_tb;
                         contexts, in0, in2, want0, want2);
       group_done($sformatf("links with 1 in %0d words valid", lengths[r] + 1), group_errors);
     end
+
+    operand_valid_bits();
+  endtask
+
+  // OPERAND VALID BITS
+  // Sinks on sources that are idle between their valid words: the south link's second
+  // select on memory 1 port B, register write port 2 on memory 0 port B, and ALU 1
+  // operand b on MAC 0's high half.
+  localparam logic [15:0] VALID_CONSTANT = 16'h5AC3;
+  localparam int VALID_ENTRY = 11;
+
+  task automatic operand_valid_bits();
+    int group_errors;
+    tile_ctx_t contexts [16];
+    tile_ctx_t c0;
+    tile_ctx_t c2;
+    word_q memory_words;
+    word_q in0;
+    word_q in2;
+    want_q want0;
+    want_q want2;
+    want_q sums;
+
+    // memory 1 words 0 to 7 from lane 0, register entry 11 from the constant
+    // Port 0B reads word 9 while port 0A writes it, so its read register is left
+    // holding the last lane word, a valid word that must not reach entry 11 later.
+    group_errors = errors;
+    memory_words = test_words(8, 62);
+    c0 = '0;
+    c0.sel[SNK_MEM1A] = 5'(unit_in(0));
+    set_port(c0, PORT_1A, MODE_WRITE, 0, 1, 7);
+    c0.sel[SNK_MEM0A] = 5'(unit_in(0));
+    set_port(c0, PORT_0A, MODE_WRITE, 9, 0, 0);
+    set_port(c0, PORT_0B, MODE_READ, 9, 0, 0);
+    c0.constant = VALID_CONSTANT;
+    c0.sel[SNK_RFW0 + 2] = 5'(SRC_CONST);
+    c0.rf_write[2] = 5'(VALID_ENTRY);
+    in2 = test_words(4, 63);
+    run_case("valid operand set-up", c0, pass_ctx(1), memory_words, in2, dont_care(0), checked(in2));
+
+    // register write port 2 on memory 0 port B, which is idle: entry 11 keeps the constant
+    // The select waits 2 steps, since port 0B's last read is still valid in the first
+    // step after the swap. Until then the port writes the constant, as before.
+    c0 = '0;
+    c0.constant = VALID_CONSTANT;
+    c0.sel[SNK_RFW0 + 2] = 5'(SRC_MEM0B);
+    c0.rf_write[2] = 5'(VALID_ENTRY);
+    c0.delay[GRP_RFW0 + 2] = 6'd2;
+    c0.rf_read[0] = 5'(VALID_ENTRY);
+    c0.sel[SNK_ALU0_A] = 5'(SRC_RF0);
+    c0.sel[SNK_ALU0_B] = 5'(unit_in(0));
+    c0.alu_op[0] = 4'(OP_XOR);
+    c0.first[unit_out(0)] = 5'(SRC_ALU0);
+    in0 = test_words(16, 65);
+    want0.delete();
+    foreach (in0[j])
+      want0.push_back({1'b1, VALID_CONSTANT ^ in0[j]});
+
+    // ALU 1 MERGE with b alone, on MAC 0's high half after each sum of three pairs
+    c2 = mac_ctx(1, 0, 2, 0, 1'b1);
+    c2.sel[SNK_ALU1_A] = 5'(SRC_NONE);
+    c2.sel[SNK_ALU1_B] = 5'(SRC_MAC0_HI);
+    c2.alu_op[1] = 4'(OP_MERGE);
+    c2.first[unit_out(1)] = 5'(SRC_ALU1);
+    c2.second = '0;
+    in2 = test_words(16, 66);
+    sums = mac_want(in2, 2, 0, 1'b1, 1'b1);
+    want2.delete();
+    for (int i = 1; i < sums.size(); i += 2)
+      want2.push_back(sums[i]);
+    run_case("idle memory port and MAC between sums", c0, c2, in0, in2, want0, want2);
+    group_done("bubbles at a write port and ALU 1 b", group_errors);
+
+    // second select of (2,2) south on memory 1 port B, delay 3, looped back through (2,1)
+    // Port 1B reads word k-1 into its register in step k after the swap, and the select
+    // acts from step 4, so the first word out is word 2. The packet holds the first 48
+    // words. This case runs last, because the words that follow fill the stream up to the
+    // context's end, and the last of them wait in the loop for the next swap.
+    group_errors = errors;
+    for (int t = 0; t < 16; t++)
+      contexts[t] = idle_ctx();
+    set_port(contexts[UNIT0], PORT_1B, MODE_READ, 0, 1, 7);
+    contexts[UNIT0].second[DIR_S] = 5'(SRC_MEM1B);
+    contexts[UNIT0].delay[GRP_SECOND + DIR_S] = 6'd3;
+    contexts[UNIT0].first[DIR_N] = 5'(link_source(DIR_S));
+    contexts[tile_number(2, 1)].first[DIR_N] = 5'(link_source(DIR_N));
+    contexts[UNIT2] = pass_ctx(1);
+    in2 = test_words(4, 64);
+    want0.delete();
+    for (int j = 0; j < 48; j++)
+      want0.push_back({1'b1, memory_words[(j + 2) % 8]});
+    run_case_contexts("south second select on memory reads", contexts, test_words(4, 67), in2,
+                      want0, checked(in2), L_MIN);
+    group_done("second select from its swap delay on", group_errors);
   endtask
 
   function automatic want_q mac_const_want(word_q in, logic [15:0] constant, int len);
