@@ -101,7 +101,62 @@ if {$failures} {
   exit 1
 }
 
+# PORT BUDGET REFERENCE
+# The SDC counts every port budget from the register nearest the mean clock arrival, which
+# the sign-off helper measures over every register that the session sees. Sign-off sees the
+# tiles as macros, so its mean is that of the top's own registers. Here the tiles' registers
+# would outnumber the top's and move the reference into a tile (hold -5.0 ps on the stream
+# inputs at FF), so they are dropped from the measurement as soon as the SDC sources the helper.
+proc mean_arrival_ps {pins} {
+  set times [concat {*}[lmap corners [dict values $pins] {dict values $corners}]]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+}
+
+proc top_registers_only {command code result operation} {
+  if {[info commands ::clock_arrival::latencies] eq ""
+      || [string match *every_latency* [info body ::clock_arrival::latencies]]} {
+    return
+  }
+  if {[info commands ::clock_arrival::every_latency] ne ""} {
+    rename ::clock_arrival::every_latency {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set kept {}
+    dict for {clock pins} [every_latency $skip] {
+      set top_pins [dict filter $pins script {pin corners} {
+        expr {[lindex [split [sta::get_full_name $pin] /] 0] ni $::tiles}
+      }]
+      if {![dict size $top_pins]} {
+        error "no register of the top is clocked by $clock"
+      }
+      dict set kept $clock $top_pins
+      if {![dict exists $::budget_means $clock]} {
+        dict set ::budget_means $clock [::mean_arrival_ps $top_pins]
+        puts [format "note: %s mean arrival %.1f ps over %d registers of the top, %.1f ps over all %d" \
+          $clock [::mean_arrival_ps $top_pins] [dict size $top_pins] [::mean_arrival_ps $pins] [dict size $pins]]
+      }
+    }
+    return $kept
+  }
+}
+
 # CONSTRAINTS
 set ::clock_tree_built 1
+set budget_means {}
+trace add execution source leave top_registers_only
 read_sdc $::env(TOP_SDC)
+trace remove execution source leave top_registers_only
 set_propagated_clock [all_clocks]
+
+if {![dict size $budget_means]} {
+  fail "the port budgets were not measured over the top's registers"
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock reference
+  if {[lindex [split $reference /] 0] in $tiles} {
+    fail "port budgets of $clock count from $reference, inside a tile"
+  } else {
+    puts "note: port budgets of $clock count from $reference"
+  }
+}

@@ -32,6 +32,11 @@ for corner in ss ff; do
     echo "FAIL: the $corner session linked cells without a model, see $out/$corner.log" >> "$report"
   fi
 done
+
+# TILE MODEL
+# The same paths across tile pins on the top with the tile's Liberty views, beside the flat figures.
+scripts/tile_model_compare.sh >> "$report" 2>&1 || echo "FAIL: tile model comparison, see $out" >> "$report"
+
 cat "$report"
 if grep -q '^FAIL' "$report"; then
   exit 1

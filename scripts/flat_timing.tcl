@@ -58,6 +58,10 @@ if {$corner eq "ff"} {
   }
 }
 
+# PATHS ACROSS TILE PINS
+source scripts/tile_model_paths.tcl
+report_tile_pin_classes $tiles [expr {$corner eq "ss" ? "max" : "min"}] $out/tile_pins_flat_$corner.rpt
+
 # REGISTER FILE PORTS AT SS
 # A read port is timed through the 16 nets that its multiplexer drives into the crossbar
 # (crossbar source 4 + port, named source_data[64 + 16 port] and up in the netlist), which

@@ -6,6 +6,7 @@ TOP_SPEF     ?= build/cgra_top/10_final.spef
 TILE_NETLIST ?= build/cgra_tile/11_final.v
 TILE_SPEF    ?= build/cgra_tile/11_final.spef
 TILE_SS_LIB  ?= build/cgra_tile/abstract/cgra_tile_ss.lib
+TILE_FF_LIB  ?= build/cgra_tile/abstract/cgra_tile_ff.lib
 TIMING_TOP_SDC  ?= constraints/cgra_top.func.sdc
 TIMING_TILE_SDC ?= constraints/cgra_tile.func.sdc
 
@@ -24,7 +25,8 @@ TIMING_ENV := TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_NETLIST=$(TIL
 .PHONY: check-flat-timing check-clock-skew
 
 check-flat-timing:
-	@env $(TIMING_ENV) FLAT_TIMING_OUT=$(FLAT_TIMING_OUT) scripts/flat_timing.sh
+	@env $(TIMING_ENV) FLAT_TIMING_OUT=$(FLAT_TIMING_OUT) TILE_SS_LIB=$(TILE_SS_LIB) \
+	  TILE_FF_LIB=$(TILE_FF_LIB) scripts/flat_timing.sh
 
 check-clock-skew:
 	@env $(TIMING_ENV) scripts/clock_skew.sh
