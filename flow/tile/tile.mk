@@ -96,8 +96,14 @@ $(TILE_STAMPS)/10_eco_route.hash: FORCE $(TILE_STAMPS)/10_eco.hash
 $(TILE_STAMPS)/10_eco_extract.hash: FORCE $(TILE_STAMPS)/10_eco_route.hash
 	@$(STAMP) $@ flow/tile/10_extract.tcl $(TILE_COMMON) $(TILE_STAMPS)/10_eco_route.hash
 
-$(TILE_STAMPS)/10_trim.hash: FORCE $(TILE_STAMPS)/10_eco_extract.hash
-	@$(STAMP) $@ --text "$(ROUTE_THREADS)" flow/tile/10_trim.tcl flow/common/vt_swap.tcl $(TILE_BACKEND) $(TILE_STAMPS)/10_eco_extract.hash
+$(TILE_STAMPS)/10_clock.hash: FORCE $(TILE_STAMPS)/10_eco_extract.hash
+	@$(STAMP) $@ --text "$(ROUTE_THREADS)" flow/tile/10_clock.tcl flow/tile/eco_route.tcl $(TILE_BACKEND) $(TILE_STAMPS)/10_eco_extract.hash
+
+$(TILE_STAMPS)/10_clock_extract.hash: FORCE $(TILE_STAMPS)/10_clock.hash
+	@$(STAMP) $@ flow/tile/10_extract.tcl $(TILE_COMMON) $(TILE_STAMPS)/10_clock.hash
+
+$(TILE_STAMPS)/10_trim.hash: FORCE $(TILE_STAMPS)/10_clock_extract.hash
+	@$(STAMP) $@ --text "$(ROUTE_THREADS)" flow/tile/10_trim.tcl flow/tile/eco_route.tcl flow/common/vt_swap.tcl $(TILE_BACKEND) $(TILE_STAMPS)/10_clock_extract.hash
 
 $(TILE_STAMPS)/11_final.hash: FORCE $(TILE_STAMPS)/10_trim.hash
 	@$(STAMP) $@ flow/tile/11_final.tcl $(TILE_BACKEND) $(TILE_STAMPS)/10_trim.hash
@@ -170,15 +176,27 @@ $(TILE_DIR)/10_eco.odb: private THREADS := $(ROUTE_THREADS)
 $(TILE_DIR)/10_eco.odb: $(TILE_STAMPS)/10_eco_route.hash | $(TILE_DIR)/10_eco_placed.odb
 	$(call run_stage,10_eco_route,$(OPENROAD) flow/tile/10_eco_route.tcl)
 
-# Vt swaps on the rerouted tile, timed on its own extraction, keep every pin shape.
-# Buffers for what is left are routed on their own nets, among the kept wires.
+# Clock leaves that the reroute left over the slew target are split on the extracted
+# wires, and the new clock nets are routed and extracted before any hold repair.
 $(TILE_DIR)/10_eco.spef: $(TILE_STAMPS)/10_eco_extract.hash | $(TILE_DIR)/10_eco.odb
 	$(call run_stage,10_eco_extract,EXTRACT_DB=10_eco.odb EXTRACT_SPEF=10_eco.spef $(OPENROAD) flow/tile/10_extract.tcl)
 
+$(TILE_DIR)/10_clock.odb: private STAGE_TIMEOUT := $(ROUTE_TIMEOUT)
+$(TILE_DIR)/10_clock.odb: private TILE_CPUS := $(ROUTE_CPUS)
+$(TILE_DIR)/10_clock.odb: private THREADS := $(ROUTE_THREADS)
+$(TILE_DIR)/10_clock.odb: $(TILE_STAMPS)/10_clock.hash | $(TILE_DIR)/10_eco.spef
+	$(call run_stage,10_clock,$(OPENROAD) flow/tile/10_clock.tcl)
+	$(call check_sdc_matches,10_clock)
+
+$(TILE_DIR)/10_clock.spef: $(TILE_STAMPS)/10_clock_extract.hash | $(TILE_DIR)/10_clock.odb
+	$(call run_stage,10_clock_extract,EXTRACT_DB=10_clock.odb EXTRACT_SPEF=10_clock.spef $(OPENROAD) flow/tile/10_extract.tcl)
+
+# Vt swaps on the rerouted tile, timed on its own extraction, keep every pin shape.
+# Buffers for what is left are routed on their own nets, among the kept wires.
 $(TILE_DIR)/10_trim.odb: private STAGE_TIMEOUT := $(ROUTE_TIMEOUT)
 $(TILE_DIR)/10_trim.odb: private TILE_CPUS := $(ROUTE_CPUS)
 $(TILE_DIR)/10_trim.odb: private THREADS := $(ROUTE_THREADS)
-$(TILE_DIR)/10_trim.odb: $(TILE_STAMPS)/10_trim.hash | $(TILE_DIR)/10_eco.spef
+$(TILE_DIR)/10_trim.odb: $(TILE_STAMPS)/10_trim.hash | $(TILE_DIR)/10_clock.spef
 	$(call run_stage,10_trim,$(OPENROAD) flow/tile/10_trim.tcl)
 	$(call check_sdc_matches,10_trim)
 
@@ -200,7 +218,7 @@ $(TILE_DIR)/abstract/cgra_tile.lef: $(TILE_STAMPS)/12_abstract.hash | $(TILE_DIR
 
 # TARGETS
 .PHONY: tile tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-stitch tile-cts \
-  tile-global-route tile-route tile-eco tile-trim tile-final tile-gds tile-abstract tile-check-floorplan ci-tile clean-tile FORCE
+  tile-global-route tile-route tile-eco tile-clock tile-trim tile-final tile-gds tile-abstract tile-check-floorplan ci-tile clean-tile FORCE
 tile: tile-gds tile-abstract tile-check-floorplan
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
@@ -213,6 +231,7 @@ tile-cts: $(TILE_DIR)/8_cts.odb
 tile-global-route: $(TILE_DIR)/9_global_route.odb
 tile-route: $(TILE_DIR)/10_route.odb
 tile-eco: $(TILE_DIR)/10_eco.odb
+tile-clock: $(TILE_DIR)/10_clock.odb
 tile-trim: $(TILE_DIR)/10_trim.odb
 tile-final: $(TILE_DIR)/11_final.odb
 tile-gds: $(TILE_DIR)/11_final.gds
