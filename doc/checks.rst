@@ -90,6 +90,21 @@ once only. The check fails on any driver that is partly annotated, or that has
 a load and no parasitics, and then stops before the constraints. Drivers
 without a load are listed with the reason.
 
+The SDC counts each port budget from the register nearest the mean clock
+arrival, which sign-off measures over the top's own registers, since it sees
+the tiles as macros. The flat session therefore leaves every register inside a
+tile out of that measurement, and fails if the measurement was not filtered or
+the reference lies in a tile. Without the filter the reference moved 10.2 ps
+early and read a hold miss at FF that sign-off does not see
+(flat-timing-third).
+
+The check also times six classes of paths across tile pins (link hops,
+inbound adapter into a tile, tile into an outbound adapter, stall, swap and
+configuration), setup at SS and hold at FF, both flat and on the top with the
+tile's Liberty view and the top's SPEF, and writes both worst slacks and their
+difference to ``tile_model.rpt``. It fails on a missing input, a session that
+stops early or a class without a path. No limit is set on the difference.
+
 Threshold-voltage mix
 ---------------------
 

@@ -299,3 +299,33 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - 535,209
      - -
+   * - `tile-clock-first <tile-clock-first.rst>`_
+     - cgra_tile
+     - clock leaves split after the reroute, then the last stage, final
+     - +21.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 32,409
+     - 4,372
+   * - `tile-signoff-third <tile-signoff-third.rst>`_
+     - cgra_tile
+     - sign-off run on the final tile, SIGNOFF PASS
+     - +21.9
+     - 0
+     - +5.1
+     - -
+     - 0 outside the stock classes
+     - 32,409
+     - 4,372
+   * - `flat-timing-third <flat-timing-third.rst>`_
+     - both
+     - flat timing across the hierarchy
+     - +21.9
+     - 0
+     - +3.3
+     - -
+     - -
+     - 535,209
+     - -

@@ -1,17 +1,17 @@
 name,figure,value
 cgra_tile,bench_macs_per_cycle,64
-cgra_tile,cell_area_um2,4371.58
+cgra_tile,cell_area_um2,4372.06
 cgra_tile,core_area_um2,6950.81
 cgra_tile,die_area_um2,7315.66
 cgra_tile,excepted_endpoints,0
 cgra_tile,exceptions,2
-cgra_tile,hold_slack_ns,0.004962
+cgra_tile,hold_slack_ns,0.005124
 cgra_tile,period_ns,1.176
-cgra_tile,power_mw,4.31395
-cgra_tile,setup_slack_ns,0.02188
+cgra_tile,power_mw,4.31418
+cgra_tile,setup_slack_ns,0.021884
 cgra_tile,synth_cells,25356
 cgra_tile,timed_endpoints,13668
-cgra_tile,wire_length_um,311933
+cgra_tile,wire_length_um,311908
 cgra_top,bench_macs_per_cycle,64
 cgra_top,cell_area_um2,2387.87
 cgra_top,core_area_um2,188377
