@@ -119,10 +119,17 @@ foreach inst [$block getInsts] {
 }
 # The router stopped on a scan-enable pin of an untouched net without an access point
 # (DRT-1231), as in the tile's trials, so the scan-enable nets are routed again too.
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    lappend changed_nets [$iterm getNet]
+# Where only Vt twins changed, no wire is touched and the router is not run, because
+# it ripped up the rerouted scan-enable nets' neighbours and then stopped on a scan
+# input of an untouched net (DRT-1231) in the same way.
+set changed_nets [lsort -unique $changed_nets]
+set route_again [expr {[llength $changed_nets] > 0}]
+if {$route_again} {
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend changed_nets [$iterm getNet]
+    }
   }
 }
 set changed_nets [lsort -unique $changed_nets]
@@ -144,7 +151,10 @@ global_connect
 
 # DETAILED ROUTE
 set drc_file $report_dir/9_eco_drc.rpt
-detailed_route -output_drc $drc_file -verbose 1
+file delete $drc_file
+if {$route_again} {
+  detailed_route -output_drc $drc_file -verbose 1
+}
 if {![design_is_routed]} {
   error "the design has unrouted nets after the repair"
 }
