@@ -329,3 +329,23 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - 535,209
      - -
+   * - `top-route-fourth <top-route-fourth.rst>`_
+     - cgra_top
+     - rebuilt on the final tile views, last repair, final
+     - +112.4
+     - 0
+     - +5.0
+     - 0
+     - 0 (router); deck not run
+     - 16,801
+     - 2,594
+   * - `top-signoff-third <top-signoff-third.rst>`_
+     - cgra_top
+     - sign-off of every group but the DRC deck and function
+     - +111.5
+     - 0
+     - +5.0
+     - -
+     - deck not run
+     - 16,801
+     - 2,594
