@@ -243,18 +243,40 @@ with 1% in the tile and 2% in the top (7 mV and 14 mV at 0.70 V).
      - 0.19%
      - 0.18%
      - ideal at the tile's M6 pins
-     - tile-signoff-second
+     - tile-signoff-third
    * - cgra_top
      - 2%
-     - 1.31%
-     - 1.22%
-     - bumps on a 50 um grid of each supply on M9, tiles drawing 4.29 mW each
-     - top-ir-bumps
+     - 1.58%
+     - 1.32%
+     - bumps on a 50 um grid of each supply on M9, tiles drawing 4.31 mW each
+     - top-signoff-third
 
 The top's figure counts the 16 tiles' current through the top's grid, each
 tile drawing the power of its own sign-off run, and takes its sources at the
 bumps that the SoC is to place, generated from the top's DEF on a 50 um grid
-of each supply. The sums are 1.49% on VDD and 1.40% on VSS, against 3%.
+of each supply. The sums are 1.76% on VDD and 1.51% on VSS, against 3%.
+
+Power at TT with the activity of the throughput workload (the ``workload``
+run of the testbench, core_clk at 1.176 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Run
+   * - one tile
+     - 4.31 mW (leakage 0.07 mW, clock network 1.17 mW)
+     - tile-signoff-third
+   * - the top's own cells
+     - 4.34 mW (leakage 0.03 mW)
+     - top-signoff-third
+   * - array, 16 tiles and the top
+     - 73.37 mW
+     - top-signoff-third
+
+The array's figure takes every tile at the power of the tile's own run, which
+drives one tile with its share of the workload.
 
 Clocks
 ------
@@ -400,30 +422,25 @@ their figures, and the views carry them:
      - Item
      - Figure
      - Run
-   * - cgra_tile
-     - clock slew at TT
-     - 2 of 3,298 clock pins at 69.6 ps against 60 ps
-     - tile-signoff-second
-   * - cgra_top
-     - the tile abstract that the top was built on
-     - lacks the RVT implant obstructions of the final tile's abstract; the
-       top is to be built again on the final views
-     - top-signoff-second
    * - cgra_top
      - DRC deck on the GDS merged with the final tile
-     - not run
-     - top-signoff-second
-   * - both
-     - flat hold at FF
-     - -5.0 ps on inbound stream inputs, a path wholly in the top that the
-       top's own run passes at +3.3 ps
-     - flat-timing-second
+     - not run on top-route-fourth
+     - top-signoff-third
 
-Setup and hold of the tile, and of the top with the final tile's Liberty,
-pass: the tile at +21.9 ps and +5.0 ps, the top at +142.3 ps and +3.3 ps
-(tile-signoff-second, top-signoff-second). Flat timing gives every
-register-file port a non-negative setup slack, the read ports +25.2 ps at
-worst (flat-timing-second).
+The tile is signed off: its sign-off run passes every check, with setup
++21.9 ps at SS, hold +5.1 ps at FF and clock slew 42.7 ps at TT
+(tile-signoff-third). The top, built again on the final tile views, passes every
+group of its sign-off but the DRC deck, which has not been run on it, with
+setup +111.5 ps at SS and hold +5.0 ps at FF on the tile's Liberty
+(top-signoff-third). Flat timing passes hold at +3.3 ps
+at FF and gives every register-file port a non-negative setup slack, the read
+ports +25.2 ps at worst (flat-timing-third).
+
+The tile's Liberty view is optimistic against flat timing in every class of
+path across tile pins, by up to 20.0 ps in hold (link hops) and 25.3 ps in
+setup (swap), because its setup and hold constraints carry no on-chip-variation
+derate (flat-timing-third). Paths that end in the tile should keep that much
+margin where the SoC times the array with the Liberty view.
 
 As to the views themselves:
 
