@@ -207,11 +207,11 @@ minimum length of that section, 16 ns at the nominal clocks.
        port case
    * - A scan shift through every chain of the tile, final netlist
      - ``make check-scan-tile``: four chains of 823 and 824 flops
-     - final database of tile-trim-first
+     - final database of tile-clock-first
    * - A scan shift through every chain of the top, final netlists
      - ``make check-scan-top``: nine chains, 6,961 to 6,968 flops on the core
        chains and 87 on chain 8
-     - final databases of top-eco-first and tile-trim-first
+     - final databases of top-route-fourth and tile-clock-first
 
 Both scan checks write their netlists from the final databases with
 write_verilog, without taps, decaps and fill, as the final stages do. The cell

@@ -297,30 +297,30 @@ between the top and a tile sees the same skew as a hop between tiles.
      - FF (ps)
      - Run
    * - core_clk, mean over the top's registers
-     - 612.4
-     - 469.2
-     - 389.1
-     - top-signoff-first
+     - 594.8
+     - 456.7
+     - 379.4
+     - top-signoff-third
    * - cfg_clk, mean over the top's registers
-     - 113.4
-     - 82.9
-     - 66.1
-     - top-signoff-first
+     - 109.0
+     - 80.0
+     - 64.0
+     - top-signoff-third
    * - core_clk, the 16 tile clock pins
-     - 406.9 to 427.0
+     - 374.3 to 405.2
      -
      -
-     - ``make check-clock-skew`` on top-route-second
+     - ``make check-clock-skew`` on top-route-fourth
    * - core_clk, the top's own registers
-     - 549.0 to 708.1
+     - 597.7 to 685.1
      -
      -
-     - ``make check-clock-skew`` on top-route-second
+     - ``make check-clock-skew`` on top-route-fourth
    * - core_clk, every tile register, flat
-     - 589.6 to 743.7
+     - 575.6 to 723.4
      -
      -
-     - ``make check-clock-skew`` on top-route-second
+     - ``make check-clock-skew`` on top-route-fourth
 
 The sign-off means are taken midway between the early and late arrival at each
 register, and the port budgets count from them. The ``check-clock-skew`` rows
@@ -377,7 +377,7 @@ through the four chains of two neighboring tiles and the top's flops nearest
 them. Chain 8 holds the cfg_clk flops of the register port. Each tile chain
 ends in a lockup latch that is transparent while the clock is low.
 
-.. list-table:: Scan chains (``make check-scan-top`` on top-route-second)
+.. list-table:: Scan chains (``make check-scan-top`` on top-route-fourth)
    :header-rows: 1
 
    * - Chain
@@ -432,14 +432,14 @@ The tile is signed off: its sign-off run passes every check, with setup
 (tile-signoff-third). The top, built again on the final tile views, passes every
 group of its sign-off but the DRC deck, which has not been run on it, with
 setup +111.5 ps at SS and hold +5.0 ps at FF on the tile's Liberty
-(top-signoff-third). Flat timing passes hold at +3.3 ps
-at FF and gives every register-file port a non-negative setup slack, the read
-ports +25.2 ps at worst (flat-timing-third).
+(top-signoff-third). Flat timing passes, setup +21.9 ps at SS and hold +5.0 ps
+at FF, and gives every register-file port a non-negative setup slack, the read
+ports +26.5 ps at worst (flat-timing-fourth).
 
 The tile's Liberty view is optimistic against flat timing in every class of
-path across tile pins, by up to 20.0 ps in hold (link hops) and 25.3 ps in
+path across tile pins, by up to 20.2 ps in hold (link hops) and 30.8 ps in
 setup (swap), because its setup and hold constraints carry no on-chip-variation
-derate (flat-timing-third). Paths that end in the tile should keep that much
+derate (flat-timing-third, flat-timing-fourth). Paths that end in the tile should keep that much
 margin where the SoC times the array with the Liberty view.
 
 As to the views themselves:

@@ -661,9 +661,9 @@ gated ones and every unit to the latest, so that the port registers of one
 interface arrive together.
 
 Flat timing reads hold across a tile pin up to 20 ps worse than the tile's
-Liberty model does, and setup up to 25 ps worse, mainly because the model's
+Liberty model does, and setup up to 31 ps worse, mainly because the model's
 setup and hold constraints carry no on-chip-variation derate
-(flat-timing-third). The top's hold repair therefore keeps 25 ps more on paths
+(flat-timing-third, flat-timing-fourth). The top's hold repair therefore keeps 25 ps more on paths
 into and out of tile pins than on its own paths.
 
 Skew between tile clock pins is kept small. Link hops are short

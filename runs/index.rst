@@ -349,3 +349,13 @@ overflow and DRC are given once the run reaches the stage that measures them
      - deck not run
      - 16,801
      - 2,594
+   * - `flat-timing-fourth <flat-timing-fourth.rst>`_
+     - both
+     - flat timing of the final tile in the rebuilt top
+     - +21.9
+     - 0
+     - +5.0
+     - -
+     - -
+     - 535,345
+     - -
