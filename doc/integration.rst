@@ -412,27 +412,16 @@ only. There is no capture-mode SDC and no pattern set.
 Open items
 ----------
 
-The design is not signed off. These items stand in ``signoff/pending`` with
-their figures, and the views carry them:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Item
-     - Figure
-     - Run
-   * - cgra_top
-     - DRC deck on the GDS merged with the final tile
-     - not run on top-route-fourth
-     - top-signoff-third
+Both levels give SIGNOFF PASS (tile-signoff-third, top-signoff-fourth), and
+``signoff/pending`` is empty. The runs come from builds that make resumed on
+its kept stages. One ``make signoff`` from a clean checkout has not been run,
+so these views are not yet a release.
 
 The tile is signed off: its sign-off run passes every check, with setup
 +21.9 ps at SS, hold +5.1 ps at FF and clock slew 42.7 ps at TT
 (tile-signoff-third). The top, built again on the final tile views, passes every
-group of its sign-off but the DRC deck, which has not been run on it, with
-setup +111.5 ps at SS and hold +5.0 ps at FF on the tile's Liberty
-(top-signoff-third). Flat timing passes, setup +21.9 ps at SS and hold +5.0 ps
+check of its sign-off, with setup +111.5 ps at SS and hold +5.0 ps at FF on
+the tile's Liberty (top-signoff-fourth). Flat timing passes, setup +21.9 ps at SS and hold +5.0 ps
 at FF, and gives every register-file port a non-negative setup slack, the read
 ports +26.5 ps at worst (flat-timing-fourth).
 

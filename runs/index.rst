@@ -359,3 +359,13 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - 535,345
      - -
+   * - `top-signoff-fourth <top-signoff-fourth.rst>`_
+     - cgra_top
+     - full sign-off run on the rebuilt top, SIGNOFF PASS
+     - +111.5
+     - 0
+     - +5.0
+     - -
+     - 0 outside the stock classes
+     - 16,801
+     - 2,594
