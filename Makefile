@@ -19,24 +19,33 @@ check-scan-tile: $(TILE_DIR)/11_final.odb
 	scripts/scan_shift_tile.sh $(TILE_DIR)/11_final.odb $(TILE_DIR)/reports/7_stitch.rpt build/checks/scan_shift_tile
 
 # SIGN-OFF
-# Every level is built to GDS first, the tile ahead of the top that reads its views.
-# Each sign-off run and each own check then runs even when an earlier one fails, and
-# the target fails at the end if any did.
+# Every level is built to GDS first, the tile ahead of the top that reads its views. The
+# tile's sign-off run starts as soon as the tile is built and runs beside the top's build,
+# which reads the same tile views and writes none of them; the top's run waits for both,
+# since its levels check reads the tile's report. Each sign-off run and each own check
+# then runs even when an earlier one fails, and the target fails at the end if any did.
+# SIGNOFF_FLAGS adds --release for the release run; both levels are recorded.
 SIGNOFF_CHECKS := check-reset-x check-scan-tile check-scan-top check-flat-timing check-clock-skew \
   check-vt-share check-floorplan-top tile-check-floorplan
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory tile
-	$(MAKE) --no-print-directory top
 	@mkdir -p build/signoff_logs
 	@failed=""; \
-	for level in cgra_tile cgra_top; do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml --record --out build/signoff/$$level > build/signoff_logs/$$level.log 2>&1; \
-	  tail -1 build/signoff_logs/$$level.log; \
-	  tail -1 build/signoff_logs/$$level.log | grep -q "SIGNOFF PASS" || failed="$$failed $$level"; \
-	done; \
+	echo "signoff: cgra_tile, beside the top's build"; \
+	signoff run signoff/cgra_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/cgra_tile \
+	  > build/signoff_logs/cgra_tile.log 2>&1 & tile_run=$$!; \
+	$(MAKE) --no-print-directory top || failed="$$failed top-build"; \
+	wait $$tile_run; \
+	tail -1 build/signoff_logs/cgra_tile.log; \
+	tail -1 build/signoff_logs/cgra_tile.log | grep -q "SIGNOFF PASS" || failed="$$failed cgra_tile"; \
+	echo "signoff: cgra_top"; \
+	signoff run signoff/cgra_top.toml $(SIGNOFF_FLAGS) --out build/signoff/cgra_top \
+	  > build/signoff_logs/cgra_top.log 2>&1; \
+	tail -1 build/signoff_logs/cgra_top.log; \
+	tail -1 build/signoff_logs/cgra_top.log | grep -q "SIGNOFF PASS" || failed="$$failed cgra_top"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "own check: $$check"; \
 	  $(MAKE) --no-print-directory $$check > build/signoff_logs/$$check.log 2>&1 || failed="$$failed $$check"; \
