@@ -369,3 +369,14 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 0 outside the stock classes
      - 16,801
      - 2,594
+   * - `top-route-fifth <top-route-fifth.rst>`_
+     - cgra_top
+     - on the default tile views, last repair with 5 hold buffers, final;
+       sign-off passes every check but record
+     - +146.2
+     - 0
+     - +4.2
+     - 0
+     - 0 outside the stock classes
+     - 16,564
+     - 2,575

@@ -126,7 +126,11 @@ fi
   echo "  The reason for each exception is given in the committed SDC."
   echo
   echo "Open sign-off items at collection (signoff/pending)"
-  sed -n 's/^\([^ ]*\) .*/  \1/p' signoff/pending
+  if grep -q '[^[:space:]]' signoff/pending; then
+    sed -n 's/^\([^ ]*\) .*/  \1/p' signoff/pending
+  else
+    echo "  none"
+  fi
   echo
   echo "Files"
   for entry in "$@"; do

@@ -1,0 +1,121 @@
+top-route-fifth: the top on the default tile views, ahead of the clean build
+=============================================================================
+
+top-route-fourth was built on a copy of an earlier tile's views
+(``TILE_ABSTRACT=build/tile_views_r2``), so a clean ``make signoff``, which
+reads the final tile's views from ``build/cgra_tile/abstract``, runs every
+top stage again on Liberty that differs from that copy in a few arcs. This
+run builds the top with plain ``make top`` on the final tile's views, in the
+kept build of the signed-off tile, to learn ahead of the clean build whether
+the last repair stage must insert hold buffers and so reroute. No script was
+changed for it (commit ``3d41e8c``). The routing stages ran on cores 0 to 6
+(``ROUTE_CPUS=0-6``) beside the clean build, with their fixed eight threads.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures (``reports/``)
+   * - 6_place
+     - 139 s
+     - 11,154 cells, setup +194.5 ps at SS
+   * - 7_cts
+     - 325 s
+     - 15,295 cells, setup +106.7 ps at SS
+   * - 8_global_route
+     - 1,075 s
+     - 16,559 cells, no overflow, setup +53.2 ps at SS, hold +5.0 ps
+   * - 9_route
+     - 3,826 s
+     - 0 markers
+   * - 9_eco
+     - 3,180 s
+     - 449 cells to RVT, 5 hold buffers, 74 nets routed again, 0 markers
+   * - 10_final
+     - 86 s
+     - setup +145.9 ps at SS, hold +4.9 ps
+
+The router's markers per pass in ``9_route``::
+
+  4041  934  688  58  22  20  2  2  2  2  2  2  2  0
+
+The last repair stage
+---------------------
+
+On these views the routed top misses hold at FF by 14.6 ps, where
+top-route-fourth missed it by none (``reports/9_eco.rpt``)::
+
+  routed, SS setup 145.8 hold -1.2, FF setup 295.1 hold -14.6
+  after hold swaps, SS setup 145.8 hold 20.4, FF setup 295.1 hold -2.0
+  after hold buffers, SS setup 145.8 hold 20.4, FF setup 295.1 hold 5.0
+  cells to RVT for hold: 449
+  nets routed again: 74
+  router violations 0
+
+The five endpoints left after the swaps are scan inputs of the top's own
+flops (``gen_in[2].u_in_adapter.count[0]`` first) with no cell left to swap
+on their paths, so ``repair_timing`` put a buffer in front of each. The stage then rerouted the buffers' nets and the scan-enable nets, 74
+in all. This is the case in which top-route-fourth's first trial stopped on
+DRT-1231. Here the router found access to every pin and ended at 0 markers
+in its seventh pass::
+
+  1377  276  128  15  5  5  0
+
+The stage took 53 minutes, most of it in the router. The risk of DRT-1231 on
+an untouched scan pin is not removed by this run, only not met on this
+database.
+
+Sign-off of this build
+----------------------
+
+``signoff run signoff/cgra_top.toml -j 7 --out build/signoff/cgra_top_trial``,
+without ``--record``, on cores 0 to 6 (94 minutes, DRC 91 of them)::
+
+  PASS  slack        30 of 30 items passed, 104 s
+  PASS  clocks       16 of 16 items passed, 386 s
+  PASS  mutants      2 of 2 items passed, 3169 s
+  PASS  drc          3 of 3 items passed, 5433 s
+  FAIL  record       15 of 16 items passed, 0 s
+          fail setup_slack_ns: 0.14623, recorded as 0.11148 (within 0.0235)
+  SIGNOFF FAIL cgra_top (not signed off): 30 passed; failed: record
+
+Every check of the design passes, and ``record`` fails only because the
+setup slack moved by more than 2% of the period from the recorded
+top-signoff-fourth. The release run records it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-fourth
+     - this build
+   * - Setup at SS
+     - +111.5 ps
+     - +146.2 ps
+   * - Hold at FF
+     - +5.0 ps
+     - +4.2 ps
+   * - Port-register skew, core_clk at SS
+     - 44.4 ps
+     - 36.0 ps (limit 58.8 ps)
+   * - Clock slew at TT
+     - 29.5 ps
+     - 39.8 ps
+   * - IR drop, VDD and VSS
+     - 1.58%, 1.32%
+     - 1.57%, 1.46%
+   * - Array power at TT
+     - 73.37 mW
+     - 73.37 mW
+   * - Placed cells, top
+     - 16,801
+     - 16,564
+
+The build beside it, a clean ``make signoff`` from commit ``3d41e8c``,
+repeated the kept tile's stage logs line for line through ``10_eco_route``
+(only run times differ), so this top is what that build is expected to
+reach.
