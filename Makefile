@@ -24,10 +24,8 @@ check-scan-tile: $(TILE_DIR)/11_final.odb
 # which reads the same tile views and writes none of them; the top's run waits for both,
 # since its levels check reads the tile's report. Each sign-off run and each own check
 # then runs even when an earlier one fails, and the target fails at the end if any did.
-# SIGNOFF_FLAGS adds --release for the release run; both levels are recorded.
 SIGNOFF_CHECKS := check-reset-x check-scan-tile check-scan-top check-flat-timing check-clock-skew \
   check-vt-share check-floorplan-top tile-check-floorplan
-SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
 signoff:
@@ -35,14 +33,14 @@ signoff:
 	@mkdir -p build/signoff_logs
 	@failed=""; \
 	echo "signoff: cgra_tile, beside the top's build"; \
-	signoff run signoff/cgra_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/cgra_tile \
+	signoff run signoff/cgra_tile.toml --record --out build/signoff/cgra_tile \
 	  > build/signoff_logs/cgra_tile.log 2>&1 & tile_run=$$!; \
 	$(MAKE) --no-print-directory top || failed="$$failed top-build"; \
 	wait $$tile_run; \
 	tail -1 build/signoff_logs/cgra_tile.log; \
 	tail -1 build/signoff_logs/cgra_tile.log | grep -q "SIGNOFF PASS" || failed="$$failed cgra_tile"; \
 	echo "signoff: cgra_top"; \
-	signoff run signoff/cgra_top.toml $(SIGNOFF_FLAGS) --out build/signoff/cgra_top \
+	signoff run signoff/cgra_top.toml --record --out build/signoff/cgra_top \
 	  > build/signoff_logs/cgra_top.log 2>&1; \
 	tail -1 build/signoff_logs/cgra_top.log; \
 	tail -1 build/signoff_logs/cgra_top.log | grep -q "SIGNOFF PASS" || failed="$$failed cgra_top"; \
@@ -53,3 +51,25 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and own check passed"
+
+# RELEASE
+# The release bars compare each level's figures with runs/signoff.csv, which only a
+# recording run writes, so they run after make signoff and once its record is committed.
+# Both levels run side by side on half the cores each.
+RELEASE_JOBS ?= 7
+
+.PHONY: release
+release:
+	@mkdir -p build/signoff_logs
+	@failed=""; \
+	for level in cgra_tile cgra_top; do \
+	  signoff run signoff/$$level.toml --release -j $(RELEASE_JOBS) --out build/signoff/$$level.release \
+	    > build/signoff_logs/$$level.release.log 2>&1 & \
+	done; \
+	wait; \
+	for level in cgra_tile cgra_top; do \
+	  tail -1 build/signoff_logs/$$level.release.log; \
+	  tail -1 build/signoff_logs/$$level.release.log | grep -q "SIGNOFF PASS" || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: not passed:$$failed"; exit 1; fi; \
+	echo "release: both levels pass the release bars"
