@@ -380,3 +380,14 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 0 outside the stock classes
      - 16,564
      - 2,575
+   * - `signoff-clean-first <signoff-clean-first.rst>`_
+     - cgra_tile
+     - make signoff from a clean checkout, tile built and signed off, SIGNOFF
+       PASS; top under way
+     - +21.9
+     - 0
+     - +5.1
+     - 0
+     - 0 outside the stock classes
+     - 32,409
+     - 4,372

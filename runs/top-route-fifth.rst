@@ -119,3 +119,50 @@ The build beside it, a clean ``make signoff`` from commit ``3d41e8c``,
 repeated the kept tile's stage logs line for line through ``10_eco_route``
 (only run times differ), so this top is what that build is expected to
 reach.
+
+Own checks on this build
+------------------------
+
+``check-floorplan-top``, ``check-vt-share`` (design 4.47% SLVT of 535,108
+cells), ``check-scan-top`` (9 chains, 7,224 shift cycles) and
+``check-clock-skew`` (tile clock pin means within 37.8 ps) pass.
+``check-flat-timing`` fails on hold::
+
+  setup WNS 21.9 ps, TNS 0.0 ps
+  register file read1 worst setup slack 26.5 ps
+  hold WNS -7.4 ps, TNS -55.9 ps
+  hold worst path from gen_in[3].u_in_adapter.link_data[12]$_DFF_P_/QN to u_tile_x1_y4/g_link[1].u_in.out_data[12]$_SDFF_PP0_/D
+  FAIL: hold WNS -7.4 ps at FF
+
+and its comparison of the tile's Liberty view with flat timing on the worst
+path of each class across tile pins gives::
+
+  tile model: tile pin class    check  model ps   flat ps model-flat
+  tile model: link_hop          hold       38.6      18.6     +20.0  optimistic
+  tile model: inbound_to_tile   hold        7.6      -7.4     +15.0  optimistic
+  tile model: tile_to_outbound  hold       30.4      22.4      +8.0  optimistic
+
+Sign-off times these paths with the Liberty view and reads +7.6 ps. The last
+repair stage had worked to 5 ps of hold on the same view, with no margin for
+its optimism, which flat-timing-fourth had put at up to 20.2 ps. Routing had
+moved hold at FF from +5.0 ps at global route to -14.6 ps, so the repair
+decided these paths on the view alone.
+
+The fix
+-------
+
+``9_eco`` now repairs hold with 20 ps more hold uncertainty (30 ps in all) on
+the tile clock pins and on the top registers that capture a tile output, the
+pins that the global route's repair already widens, and takes the margin off
+after the repair. On this build the stage then swaps 500 cells to RVT and
+inserts 21 hold buffers, against 449 and 5::
+
+  routed, tile pin margin, SS setup 145.8 hold -1.2, FF setup 295.1 hold -14.7
+  hold round 0: 263 endpoints under 5 ps, 473 cells to RVT
+  hold round 1: 30 endpoints under 5 ps, 27 cells to RVT
+  hold round 2: 20 endpoints under 5 ps, 0 cells to RVT
+  after hold buffers, tile pin margin, SS setup 145.8 hold 20.4, FF setup 295.1 hold 5.0
+  after the repair, SS setup 145.8 hold 20.4, FF setup 295.1 hold 5.0
+
+The stage's routing, the final stage and flat timing on the result had not
+finished when this record was written.

@@ -53,13 +53,24 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# TILE PIN HOLD MARGIN
+# The tile's Liberty view reads hold across its pins up to 20.2 ps more optimistic
+# than flat timing, because its constraints carry no on-chip-variation derate. Hold is
+# therefore repaired here with 20 ps more hold uncertainty on the tile clock pins and
+# on the top registers that capture a tile output, and the margin is taken off after
+# the repair. A pin's uncertainty replaces the clock's, so setup keeps the SDC's value.
+set vt_swaps {}
+set lines [list [slack_line "routed"]]
+set tile_pins [tile_margin_pins]
+set_clock_uncertainty -setup 35 $tile_pins
+set_clock_uncertainty -hold 30 $tile_pins
+lappend lines [slack_line "routed, tile pin margin"]
+
 # HOLD SWAPS
 # Scan shift paths between units whose clock branches end up to 100 ps apart after
 # routing miss hold. Swapping their cells to RVT keeps every wire.
-set vt_swaps {}
-set lines [list [slack_line "routed"]]
 set hold_swaps [swap_for_hold $corners $hold_target_ps $hold_setup_reserve_ps]
-lappend lines [slack_line "after hold swaps"]
+lappend lines [slack_line "after hold swaps, tile pin margin"]
 
 # HOLD BUFFERS
 # Where no cell is left to swap, hold buffers go in, and only their nets are routed again.
@@ -70,7 +81,9 @@ foreach {layer adjustment} {M2 0.45 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25} {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_target_ps -setup_margin 0
-lappend lines [slack_line "after hold buffers"]
+lappend lines [slack_line "after hold buffers, tile pin margin"]
+unset_clock_uncertainty -setup -hold $tile_pins
+lappend lines [slack_line "after the repair"]
 
 # Every cell that was placed before is locked, swapped ones too, so that only the
 # new buffers move.
