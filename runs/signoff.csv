@@ -13,16 +13,16 @@ cgra_tile,synth_cells,25356
 cgra_tile,timed_endpoints,13668
 cgra_tile,wire_length_um,311908
 cgra_top,bench_macs_per_cycle,64
-cgra_top,cell_area_um2,2593.53
+cgra_top,cell_area_um2,2576.29
 cgra_top,core_area_um2,188377
 cgra_top,die_area_um2,188795
 cgra_top,excepted_endpoints,744
 cgra_top,exceptions,12
-cgra_top,hold_slack_ns,0.00501
+cgra_top,hold_slack_ns,0.004715
 cgra_top,max_delays_ns,11.176
 cgra_top,period_ns,1.176
-cgra_top,power_mw,73.3668
-cgra_top,setup_slack_ns,0.111479
+cgra_top,power_mw,73.3749
+cgra_top,setup_slack_ns,0.146386
 cgra_top,synth_cells,9979
 cgra_top,timed_endpoints,16176
-cgra_top,wire_length_um,208800
+cgra_top,wire_length_um,206835

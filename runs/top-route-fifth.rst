@@ -164,5 +164,40 @@ inserts 21 hold buffers, against 449 and 5::
   after hold buffers, tile pin margin, SS setup 145.8 hold 20.4, FF setup 295.1 hold 5.0
   after the repair, SS setup 145.8 hold 20.4, FF setup 295.1 hold 5.0
 
-The stage's routing, the final stage and flat timing on the result had not
-finished when this record was written.
+The repair touched 106 nets, whose wires were destroyed and rerouted; the
+router's passes read 1,394, 282, 130, 13, 5, 5 and 0 markers, and the stage
+took 3,733 s on a machine loaded by the clean build beside it. The final
+stage then reads setup +145.5 ps at SS and hold +5.0 ps at FF.
+
+Flat timing on this build (``check-flat-timing``) passes::
+
+  setup WNS 21.9 ps, TNS 0.0 ps
+  register file read0..read5 worst setup slack 28.7, 26.5, 30.5, 36.7, 42.1, 30.4 ps
+  register file write0..write2 worst setup slack 192.7, 172.9, 159.8 ps
+  hold WNS 4.7 ps, TNS 0.0 ps
+  hold worst path from axis_in2_tdata[26] to gen_in[2].u_in_adapter.entry_data[218]$_DFF_P_/D
+  PASS: flat timing
+
+The worst hold path is no longer across a tile pin but from a stream input
+port. The tile's Liberty view against flat timing, worst path of each class::
+
+  tile model: tile pin class    check  model ps   flat ps model-flat
+  tile model: link_hop          setup     668.9     654.0     +14.9  optimistic
+  tile model: inbound_to_tile   setup     771.8     750.0     +21.8  optimistic
+  tile model: tile_to_outbound  setup     780.1     775.7      +4.4  optimistic
+  tile model: stall             setup     675.7     651.8     +23.9  optimistic
+  tile model: swap              setup     624.3     610.0     +14.3  optimistic
+  tile model: configuration     setup     615.8     595.7     +20.1  optimistic
+  tile model: link_hop          hold       38.6      18.6     +20.0  optimistic
+  tile model: inbound_to_tile   hold       24.0       8.6     +15.4  optimistic
+  tile model: tile_to_outbound  hold       30.0      22.0      +8.0  optimistic
+  tile model: stall             hold       65.0      56.0      +9.0  optimistic
+  tile model: swap              hold       49.4      43.0      +6.4  optimistic
+  tile model: configuration     hold       41.0      30.6     +10.4  optimistic
+
+The view stays optimistic by 4 to 24 ps on every class; the top's repair now
+works with that margin on the hold side, and flat timing checks the result.
+A sign-off run of the timing groups alone on this build
+(``signoff run --only slack,clocks,electrical,corners,parasitics``) passed,
+with setup +146.4 ps at SS and hold +4.7 ps at FF. The full sign-off of this
+top runs in the clean ``make signoff`` (signoff-clean-first).
