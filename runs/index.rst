@@ -372,7 +372,9 @@ overflow and DRC are given once the run reaches the stage that measures them
    * - `top-route-fifth <top-route-fifth.rst>`_
      - cgra_top
      - on the default tile views, last repair with 5 hold buffers, final;
-       sign-off passes every check but record
+       sign-off passes every check but record; flat hold -7.4 ps at FF,
+       then the last repair with the tile pin margin (21 hold buffers, 0
+       markers, flat hold +4.7 ps)
      - +146.2
      - 0
      - +4.2
@@ -383,7 +385,7 @@ overflow and DRC are given once the run reaches the stage that measures them
    * - `signoff-clean-first <signoff-clean-first.rst>`_
      - cgra_tile
      - make signoff from a clean checkout, tile built and signed off, SIGNOFF
-       PASS; top under way
+       PASS
      - +21.9
      - 0
      - +5.1
@@ -391,3 +393,14 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 0 outside the stock classes
      - 32,409
      - 4,372
+   * - `signoff-clean-first <signoff-clean-first.rst>`_
+     - cgra_top
+     - make signoff from a clean checkout, top built and signed off, SIGNOFF
+       PASS; every own check passes (flat setup +21.9 ps, hold +4.7 ps)
+     - +146.4
+     - 0
+     - +4.7
+     - 0
+     - 0 outside the stock classes
+     - 16,580
+     - 2,576

@@ -52,9 +52,94 @@ so the file did not change.
 The top
 -------
 
-The top's stages ran on the views above. A build of the same top in the
-kept folder (top-route-fifth) showed that flat hold at FF into tile pins
-fails by 7.4 ps on it, so the top's last repair stage was changed to keep
-a margin for the tile view's optimism. The clone is to move to that commit
-before its ``9_eco`` runs. The rest of this build had not finished when this
-record was written.
+The top's stages ran on the tile views above. A build of the same top in the
+kept folder (top-route-fifth) showed flat hold at FF into tile pins failing
+by 7.4 ps, so the top's last repair stage was changed to keep a margin for
+the tile view's optimism (commit ``8315de8``). The clone moved to that
+commit before its ``9_eco`` ran; make found every earlier stage up to date
+and reran ``9_eco`` and the stages after it.
+
+The top's stages took 2 h 40 min in all, the longest ``9_route``
+(4,405 s), ``9_eco`` (2,911 s) and ``8_global_route`` (1,225 s). ``9_eco``
+printed the same lines as in top-route-fifth (500 cells to RVT, 21 hold
+buffers, router passes down to 0 markers), and the final netlist and LEF are
+byte for byte those of top-route-fifth; the SPEF differs only in its
+``*DATE`` line, the GDS in its header's time stamp.
+
+The top's recording run, after the tile's, took 51 min (DRC 3,058 s of it)::
+
+  PASS  slack        30 of 30 items passed, 111 s
+  PASS  clocks       16 of 16 items passed, 472 s
+  PASS  ir           2 of 2 items passed, 810 s
+  PASS  lvs          7 of 7 items passed, 985 s
+  PASS  mutants      2 of 2 items passed, 1216 s
+  PASS  drc          3 of 3 items passed, 3058 s
+  PASS  levels       1 of 1 items passed, 0 s
+          note: the deck ran on 383 of the die's 1911 windows; --seed draws others
+  figures: bench_macs_per_cycle=64 synth_cells=9979 die_area_um2=1.8879e+05 core_area_um2=1.8838e+05 cell_area_um2=2576.3 wire_length_um=2.0684e+05 power_mw=73.375 period_ns=1.176 setup_slack_ns=0.14639 hold_slack_ns=0.004715 timed_endpoints=16176 exceptions=12 excepted_endpoints=744 max_delays_ns=11.176
+  SIGNOFF PASS cgra_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Its items give, among others::
+
+  clocks port_skew/func/SS/core_clk | 0.036404 ns (at most 0.0588) ... 0 of 2120 port registers over
+  clocks slew/func/TT | 39.84 ps (at most 60), u_dist_group0.cfg_we_out[2]$_DFF_P_/CLK; 0 of 3124 pins over
+  electrical slew/func/SS | 0 pins over; worst u_out_adapter0.gen_entry[5].u_gate_entry.u_icg/SE 0.204 ns (at most 0.32)
+  slack output_setup/func/SS | 0.14639 ns (at least 0), u_out_adapter0.read_ptr[2]$_SDFF_PP0_/QN to axis_out0_tdata[40]
+  slack hold/func/FF | 0.004715 ns (at least 0), axis_in2_tdata[26] to gen_in[2].u_in_adapter.entry_data[218]$_DFF_P_/D
+  ir drop/VDD | 1.5727 % (at most 2), 11 mV
+  ir drop/VSS | 1.4644 % (at most 2), 10.3 mV
+  power total | 73.37 mW on the run test=workload, mode func, corner TT
+
+It wrote 14 figures to ``runs/signoff.csv``: against top-signoff-fourth,
+setup +146.4 ps (was +111.5), hold +4.7 ps (was +5.0), power 73.37 mW (was
+73.37), cell area 2,576.3 um2 (was 2,593.5) and wire length 206,835 um (was
+208,800); the rest are unchanged. The record is committed as ``039f62c``.
+
+Own checks
+----------
+
+After the two sign-off runs, ``make signoff`` ran every own check of
+``doc/checks.rst`` on the clean build; each passed, and the target ended
+with ``signoff: every level and own check passed`` (00:34, 2 h 14 min after
+it was resumed)::
+
+  XCHECK PASS (core): 400 samples, no unknown control output
+  XCHECK PASS (cfg): 400 samples, no unknown control output
+  XCHECK PASS (both): 400 samples, no unknown control output
+  SCAN PASS: 4 chains                          (tile: 823, 824, 823, 824 flops)
+  SCAN PASS: 9 chains, 7224 shift cycles       (top: 6,968 x 7, 6,961, 87 flops)
+  setup WNS 21.9 ps, TNS 0.0 ps                (flat, SS)
+  hold WNS 4.7 ps, TNS 0.0 ps                  (flat, FF)
+  register file read0..read5 worst setup slack 28.7, 26.5, 30.5, 36.7, 42.1, 30.4 ps
+  register file write0..write2 worst setup slack 192.7, 172.9, 159.8 ps
+  note: 0 drivers partly annotated
+  PASS: flat timing
+  core_clk tile clock pins  16  383.9  421.7  404.9  37.8   (top, SS, ps)
+  tile means                16  627.5  665.3  648.4  37.8   (flat, SS, ps)
+  PASS: clock skew figures recorded in build/checks/clock_skew/clock_skew.rpt
+  cgra_tile                     32409    30771     1495    143   4.613%    10370
+  cgra_top, own cells           16580    16073        7    500   0.042%     5305
+  design, 16 tiles and top     535124   508409    23927   2788   4.471%   171239
+  VT PASS: SLVT at most 32% of cells at every level
+  FLOORPLAN TOP CHECK PASSED
+  FLOORPLAN CHECK PASSED
+
+Flat timing's figures equal those of the same top in the kept folder
+(top-route-fifth): hold at FF across the hierarchy is +4.7 ps, on a stream
+input port path, and the worst path into a tile pin now has +8.6 ps flat.
+The ``flat_timing`` row is taken out of ``signoff/pending``, which is empty
+again.
+
+What this run leaves out
+------------------------
+
+- The clean build spans three commits: ``3d41e8c`` for the tile and the
+  top's stages through ``6_place``, ``5720927`` (the Makefile alone) and
+  ``8315de8`` (the top's ``9_eco`` script alone). make reran exactly the
+  stages whose inputs changed. Each stamp hashes its stage's inputs and the
+  stages repeat exactly at fixed thread counts, so a run at ``8315de8``
+  alone is expected to give the same result, but no such run was made.
+- The top's DRC ran the deck on 383 of the die's 1,911 windows, as
+  ``signoff`` draws them.
+- The top is timed by the tile's Liberty view in its sign-off; flat timing
+  checks the same paths with the tile's netlist and SPEF.

@@ -44,7 +44,7 @@ describe() {
       what="layout of the top (top cell cgra_top), with the tile's GDS and the kit's standard cells merged in"
       writer="flow/top/gds.py on the routed DEF, stage 10_gds (make top-gds)" ;;
     cgra_top/cgra_top.lef)
-      what="abstract of the top: the L's bounding box, obstructed on every layer with the notch, signal pins on M4 and M5, supply pins only where the grid meets the box (M1, M2, M8)"
+      what="abstract of the top: the L's bounding box as its size, obstructions on every layer over the L only (the notch is free), signal pins on M4 and M5, supply pins on M1, M2 and M8 where the grid meets the box and on the M9 straps where the bumps land"
       writer="write_abstract_lef in flow/top/10_final.tcl, stage 10_final (make top-final)" ;;
     cgra_top/cgra_top.v)
       what="final netlist of the top, 16 instances of cgra_tile, without taps, decaps and fill"
