@@ -151,7 +151,8 @@ minimum length of that section, 16 ns at the nominal clocks.
        register-file writes in flight. ``+test=reset_cfg``: 14 register port
        resets over a register write while the streams keep moving, and the run
        fails if the array stops.
-     - bench at commit ``27aafc9``
+     - bench in the sign-off runs of signoff-clean-first (build of
+       commit ``8315de8``)
    * - An access in the first cycle after each reset ends
      - ``+test=reset_core``, first access after a core reset: a register
        request is raised in the first cfg_clk cycle after the release, and the
@@ -178,7 +179,7 @@ minimum length of that section, 16 ns at the nominal clocks.
        the edge at which its reset has forced the handshake outputs low. After
        the core reset alone, csr_rdata is compared from the first acknowledge
        on, since no reset has cleared it.
-     - bench and gate-level at commit ``27aafc9``
+     - bench and gate-level in the sign-off runs of signoff-clean-first
    * - The resets in each cycle of a transfer between the clocks
      - ``+test=reset_core`` and ``+test=reset_both``: the core reset, alone or
        with the register port reset, at one point in each core_clk cycle of a
@@ -193,7 +194,7 @@ minimum length of that section, 16 ns at the nominal clocks.
        cfg_clk, from csr_req to 26.1 ns after it (14 points), the nearest one
        1.9 ns before the close. Each sweep fails if no point falls in the last
        cycle before a close or none after one.
-     - bench at commit ``27aafc9``
+     - bench in the sign-off runs of signoff-clean-first
    * - No control output unknown after reset
      - ``make check-reset-x``: Icarus, four-state RTL of the top and of a
        lone tile from an all-unknown state, with every data input unknown.
@@ -202,16 +203,17 @@ minimum length of that section, 16 ns at the nominal clocks.
        tvalid, tlast, scan_out and the tile's link valid bits. After the
        register port reset alone the core domain is still unknown, so only
        csr_ack and scan_out are sampled in that case.
-     - commit ``889e5f9``; the planted fault fails the core and both cases,
-       and a trial with csr_ack kept through the reset failed the register
-       port case
+     - signoff-clean-first (all three cases); seen to fail at commit
+       ``889e5f9``: the planted fault fails the core and both cases, and a
+       trial with csr_ack kept through the reset failed the register port
+       case
    * - A scan shift through every chain of the tile, final netlist
      - ``make check-scan-tile``: four chains of 823 and 824 flops
-     - final database of tile-clock-first
+     - final database of signoff-clean-first
    * - A scan shift through every chain of the top, final netlists
      - ``make check-scan-top``: nine chains, 6,961 to 6,968 flops on the core
        chains and 87 on chain 8
-     - final databases of top-route-fourth and tile-clock-first
+     - final databases of signoff-clean-first
 
 Both scan checks write their netlists from the final databases with
 write_verilog, without taps, decaps and fill, as the final stages do. The cell

@@ -9,8 +9,8 @@ partition sits in the notch of the L and is not part of the block. Ports,
 registers and cycle behaviour are given in *Medlar-CGRA interface*, and the
 derivations behind the figures below in *Medlar-CGRA plan*.
 
-Figures come from the final database of run top-route-second and its sign-off
-run top-signoff-first unless a row or paragraph names another run.
+Figures come from run signoff-clean-first, the clean ``make signoff`` that
+release 1.0 rests on, unless a row or paragraph names another run.
 
 Views
 -----
@@ -243,18 +243,18 @@ with 1% in the tile and 2% in the top (7 mV and 14 mV at 0.70 V).
      - 0.19%
      - 0.18%
      - ideal at the tile's M6 pins
-     - tile-signoff-third
+     - signoff-clean-first
    * - cgra_top
      - 2%
-     - 1.58%
-     - 1.32%
+     - 1.57%
+     - 1.46%
      - bumps on a 50 um grid of each supply on M9, tiles drawing 4.31 mW each
-     - top-signoff-third
+     - signoff-clean-first
 
 The top's figure counts the 16 tiles' current through the top's grid, each
 tile drawing the power of its own sign-off run, and takes its sources at the
 bumps that the SoC is to place, generated from the top's DEF on a 50 um grid
-of each supply. The sums are 1.76% on VDD and 1.51% on VSS, against 3%.
+of each supply. The sums are 1.76% on VDD and 1.65% on VSS, against 3%.
 
 Power at TT with the activity of the throughput workload (the ``workload``
 run of the testbench, core_clk at 1.176 ns):
@@ -267,13 +267,13 @@ run of the testbench, core_clk at 1.176 ns):
      - Run
    * - one tile
      - 4.31 mW (leakage 0.07 mW, clock network 1.17 mW)
-     - tile-signoff-third
+     - signoff-clean-first
    * - the top's own cells
-     - 4.34 mW (leakage 0.03 mW)
-     - top-signoff-third
+     - 4.35 mW (leakage 0.03 mW, clock network 2.57 mW)
+     - signoff-clean-first
    * - array, 16 tiles and the top
      - 73.37 mW
-     - top-signoff-third
+     - signoff-clean-first
 
 The array's figure takes every tile at the power of the tile's own run, which
 drives one tile with its share of the workload.
@@ -296,31 +296,31 @@ between the top and a tile sees the same skew as a hop between tiles.
      - TT (ps)
      - FF (ps)
      - Run
-   * - core_clk, mean over the top's registers
-     - 594.8
-     - 456.7
-     - 379.4
-     - top-signoff-third
-   * - cfg_clk, mean over the top's registers
-     - 109.0
-     - 80.0
-     - 64.0
-     - top-signoff-third
+   * - core_clk, mean over the top's 2,120 port registers
+     - 602.0
+     - 462.2
+     - 384.0
+     - signoff-clean-first
+   * - cfg_clk, mean over the top's 84 port registers
+     - 110.8
+     - 81.1
+     - 64.7
+     - signoff-clean-first
    * - core_clk, the 16 tile clock pins
-     - 374.3 to 405.2
+     - 383.9 to 421.7
      -
      -
-     - ``make check-clock-skew`` on top-route-fourth
+     - ``make check-clock-skew`` in signoff-clean-first
    * - core_clk, the top's own registers
-     - 597.7 to 685.1
+     - 610.6 to 684.5
      -
      -
-     - ``make check-clock-skew`` on top-route-fourth
+     - ``make check-clock-skew`` in signoff-clean-first
    * - core_clk, every tile register, flat
-     - 575.6 to 723.4
+     - 585.2 to 739.9
      -
      -
-     - ``make check-clock-skew`` on top-route-fourth
+     - ``make check-clock-skew`` in signoff-clean-first
 
 The sign-off means are taken midway between the early and late arrival at each
 register, and the port budgets count from them. The ``check-clock-skew`` rows
@@ -377,7 +377,7 @@ through the four chains of two neighboring tiles and the top's flops nearest
 them. Chain 8 holds the cfg_clk flops of the register port. Each tile chain
 ends in a lockup latch that is transparent while the clock is low.
 
-.. list-table:: Scan chains (``make check-scan-top`` on top-route-fourth)
+.. list-table:: Scan chains (``make check-scan-top`` in signoff-clean-first)
    :header-rows: 1
 
    * - Chain
@@ -412,24 +412,24 @@ only. There is no capture-mode SDC and no pattern set.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS (tile-signoff-third, top-signoff-fourth), and
-``signoff/pending`` is empty. The runs come from builds that make resumed on
-its kept stages. One ``make signoff`` from a clean checkout has not been run,
-so these views are not yet a release.
-
-The tile is signed off: its sign-off run passes every check, with setup
-+21.9 ps at SS, hold +5.1 ps at FF and clock slew 42.7 ps at TT
-(tile-signoff-third). The top, built again on the final tile views, passes every
-check of its sign-off, with setup +111.5 ps at SS and hold +5.0 ps at FF on
-the tile's Liberty (top-signoff-fourth). Flat timing passes, setup +21.9 ps at SS and hold +5.0 ps
-at FF, and gives every register-file port a non-negative setup slack, the read
-ports +26.5 ps at worst (flat-timing-fourth).
+These views are release 1.0. ``make signoff`` from a clean checkout gave
+SIGNOFF PASS at both levels and passed every own check, and ``make release``
+passed the release bars at both levels on the same build
+(signoff-clean-first); ``signoff/pending`` is empty. The tile's sign-off run
+reads setup +21.9 ps at SS, hold +5.1 ps at FF and clock slew 42.7 ps at TT;
+the top's reads setup +146.4 ps at SS and hold +4.7 ps at FF on the tile's
+Liberty view, port-register skew 36.4 ps at SS. Flat timing, with the tile's
+netlist and SPEF in all 16 instances, reads setup +21.9 ps at SS and hold
++4.7 ps at FF, and gives every register-file port a non-negative setup slack,
+the read ports +26.5 ps at worst.
 
 The tile's Liberty view is optimistic against flat timing in every class of
-path across tile pins, by up to 20.2 ps in hold (link hops) and 30.8 ps in
-setup (swap), because its setup and hold constraints carry no on-chip-variation
-derate (flat-timing-third, flat-timing-fourth). Paths that end in the tile should keep that much
-margin where the SoC times the array with the Liberty view.
+path across tile pins, by 6.4 to 20.0 ps in hold and 4.4 to 23.9 ps in setup
+on the worst path of each class (top-route-fifth), because its setup and hold
+constraints carry no on-chip-variation derate. The top's last repair works to
+20 ps more hold uncertainty on those pins for that reason. Where the SoC times
+the array with the Liberty view, paths that end in a tile should keep that
+margin.
 
 As to the views themselves:
 

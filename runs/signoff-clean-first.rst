@@ -130,6 +130,49 @@ input port path, and the worst path into a tile pin now has +8.6 ps flat.
 The ``flat_timing`` row is taken out of ``signoff/pending``, which is empty
 again.
 
+Release runs
+------------
+
+``make release`` ran ``signoff run --release -j 7`` at both levels side by
+side on the same build, from commit ``039f62c`` (the clean build's inputs
+and the record just written). ``signoff/pending`` then still held the
+project's own ``flat_timing`` row, a key that ``signoff`` does not judge; it
+was removed at ``47e9296`` once the flat check above had passed. Both runs
+compare every recorded figure with ``runs/signoff.csv``::
+
+  PASS  drc          3 of 3 items passed, 1962 s
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS cgra_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  PASS  drc          3 of 3 items passed, 5399 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS cgra_top: 31 passed; not applicable: frozen, antenna, rebuilt
+  release: both levels pass the release bars
+
+The top's release run took 92 min, most of it DRC on the same 383 windows.
+
+Hand-off views
+--------------
+
+``make handoff`` at ``47e9296`` collected the 15 views from this build in
+8 min (four SDC files written back on the final databases, the rest
+copied)::
+
+  Collected by make handoff on 2026-12-27 00:53 UTC from commit 47e9296 (clean).
+  Open sign-off items at collection (signoff/pending)
+    none
+  cgra_tile/cgra_tile.lef      sha256 1d006562f21175cce9b018d1ab8ce2efca0bb32f5e266fcff050969478f4af4c
+  cgra_tile/cgra_tile_ss.lib   sha256 e1fbe43f739c16fc34898c6a3078a595f5b30fd962e2df25180d4617a8e6c8b6
+  cgra_tile/cgra_tile_tt.lib   sha256 1aa6cce96c42bb94809b500c979ce923f628f08d1fc873a032d2b27450c0e963
+  cgra_tile/cgra_tile_ff.lib   sha256 9565082cb5e429cc96d131a237edc5e1453e7cdcca205269c73d554fadd70c0f
+  cgra_tile/cgra_tile.v        sha256 5d55b266e3a7a8cd9d5620c469e4c4daedb9ec8b0112e448c95621dd65bfa66d
+  cgra_top/cgra_top.lef        sha256 655a2c9a1e569f11778a90f6d9103ec00f32826900ae01f7744ce6864145fd19
+  cgra_top/cgra_top.v          sha256 45914e2bef21534a5946fff59121d13a20a2efb87bbad0585347944d7eb74dd8
+
+The GDS and SPEF digests are in the manifest; the GDS carries a time stamp
+in its header and the SPEF in its ``*DATE`` line, so those two digests
+change with every build.
+
 What this run leaves out
 ------------------------
 
