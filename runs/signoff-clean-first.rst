@@ -150,6 +150,10 @@ compare every recorded figure with ``runs/signoff.csv``::
   release: both levels pass the release bars
 
 The top's release run took 92 min, most of it DRC on the same 383 windows.
+The release runs' figures (83 at the tile, 91 at the top, in each
+``report.json``) equal those of the recording runs, all but the RTL
+simulation's run time, so every figure that the README takes from the
+recording runs stands for the release runs too.
 
 Hand-off views
 --------------
