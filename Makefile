@@ -7,6 +7,7 @@ include flow/tile/tile.mk
 -include scripts/timing.mk
 -include scripts/structure.mk
 -include scripts/handoff.mk
+-include flow/relu/relu.mk
 
 all: tile
 

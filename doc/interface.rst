@@ -14,8 +14,8 @@ We count core cycles from rising edges of ``core_clk``. A register that
 
 A *step* is a core cycle in which the array advances: the registered stall that
 a tile or an adapter sees is low. In a cycle that is not a step, every
-functional register of the array holds its value. Shadow writes are the only
-state changes in the array that ignore the stall.
+functional register of the array holds its value. Apart from reset, shadow
+writes are the only state changes in the array that ignore the stall.
 
 A *word* is 16 bits. A *valid word* is a word with its valid bit set. Data that
 travels without its valid bit set is undefined, and nothing may depend on it.
@@ -148,7 +148,13 @@ Top ports
      - both
      - as scan_in
 
-In functional operation test_mode and scan_en are 0.
+In functional operation test_mode and scan_en are 0. During a scan shift
+core_rst_n and cfg_rst_n are held high. A shift leaves every register of the
+array undefined, so functional operation after a scan test starts with a core
+reset and a cfg reset, each of at least its minimum length, with test_mode and
+scan_en 0. The length of each chain is set by scan insertion and can change
+between releases (release 1.1 adds three flops to a tile's chains); the scan
+test takes it from the scan-inserted netlist.
 
 Stream ports follow AXI4-Stream: a beat transfers at a rising edge of core_clk
 at which tvalid and tready are both high. The design never makes tready or
@@ -465,7 +471,28 @@ The shift amount s (5 bits) and the saturation width (SAT8) are stored with the
 operand. In the next step the result register takes, when valid,
 y = x for s = 0, and y = (x + 2^(s-1)) >> s arithmetically, computed in 33 bits,
 for s > 0. This rounds half up. y is then clamped to -128..127 with SAT8 = 1,
-or to -32768..32767 with SAT8 = 0, and written as a 16-bit word.
+or to -32768..32767 with SAT8 = 0, and written as a 16-bit word. In each step
+the result register loads the operand's valid bit, and its data only when that
+bit is 1. An operand taken at the edge at which group 4 is applied is taken with
+the old selects and SRC, and stored with the old s, SAT8 and RELU.
+
+From release 1.1 the shifter also has a RELU field, stored with the operand like
+SAT8 and s. With RELU = 1 a negative y is replaced by 0 after the clamp, so the
+result lies in 0..127 with SAT8 = 1 and in 0..32767 with SAT8 = 0. Rounding and
+the shift are unchanged, so a negative x that rounds to 0 gives 0 and one that
+rounds to -1 also gives 0. With RELU = 0, and in release 1.0, which has no RELU
+field, the result is as above. RELU never changes the valid bit, so a clamped
+result is a valid 0. RELU resets to 0 with the rest of the context. Like
+every shadow word, word 0x07 can't be read back: a register port read of its TILE
+or BROADCAST address returns 0 in either release. The release can't be read from
+the register port either, since ID is the same in both, so software must know
+which release it drives. Release 1.0 ignores bit 23 and gives negative results
+with it set.
+
+Shifter controls travel with the operand, not with the MAC pair that made it.
+A sum that the MACs finish in the last steps of a context reaches the shifter
+one or two steps later, so to requantize it with the old context's shifter
+controls, group 4's swap delay must be at least the MAC groups' delay plus 2.
 
 Data memories
 ~~~~~~~~~~~~~
@@ -531,7 +558,7 @@ written through the tile's configuration port. Every field belongs to one
    * - 2, 3
      - ALU 0, ALU 1: selects of a and b, operation, shift amount
    * - 4
-     - shifter: selects of both halves, shift, SAT8, SRC
+     - shifter: selects of both halves, shift, SAT8, SRC, RELU (from release 1.1)
    * - 5 to 8
      - memory 0 port A, 0B, 1A, 1B: write select, MODE, BASE, STEP, LEN
    * - 9 to 11
@@ -594,7 +621,8 @@ positions are given as msb:lsb.
      - register write addresses 0 to 2 in bits 4:0, 9:5, 14:10; constant in 31:16
    * - 0x07
      - ALU 0 operation 3:0, shift 7:4; ALU 1 operation 11:8, shift 15:12;
-       shifter shift 20:16, SAT8 21, SRC 22
+       shifter shift 20:16, SAT8 21, SRC 22, RELU 23 (from release 1.1;
+       release 1.0 ignores bit 23)
    * - 0x08
      - MAC 0: LEN 7:0, START 15:8, LOAD 16
    * - 0x09
@@ -927,7 +955,8 @@ Collisions and ordering
    * - MAC 0 and MAC 1 results valid in one step with the shifter on SRC = 1
      - MAC 0's is taken and MAC 1's is lost
    * - a shadow write and a group copy at one edge
-     - the copy takes the old word; the write belongs to the next context
+     - the copy takes the old word and the write lands after it, so a group of
+       that word copied at a later edge of the same swap takes the new value
    * - a shadow write or CTX_LENGTH write while COMMIT is set
      - acknowledged, not applied, ERR_WRITE set
    * - COMMIT written while set, or with CTX_LENGTH below L_MIN
