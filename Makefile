@@ -8,6 +8,7 @@ include flow/tile/tile.mk
 -include scripts/structure.mk
 -include scripts/handoff.mk
 -include flow/relu/relu.mk
+-include scripts/relu_checks.mk
 
 all: tile
 

@@ -6,7 +6,7 @@ for file in "$TILE_NETLIST" "$TILE_SPEF" "$TILE_SDC" "$TOP_NETLIST" "$TOP_SPEF" 
   [ -f "$file" ] || { echo "FAIL: clock skew input $file is missing"; exit 1; }
 done
 
-out=build/checks/clock_skew
+out=${CLOCK_SKEW_OUT:-build/checks/clock_skew}
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.txt "$out"/*.rpt
 

@@ -3,11 +3,12 @@
 # fails unless every case prints XCHECK PASS.
 set -eu
 
-out=${1:-build/checks/reset_xcheck}
+out=${1:-${CHECKS_DIR:-build/checks}/reset_xcheck}
+rtl=${2:-rtl}
 mkdir -p "$out"
 
 iverilog -g2012 -o "$out/xcheck.vvp" -s reset_xcheck_tb \
-  tests/cases/icg_model.v rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv tests/cases/reset_xcheck_tb.sv \
+  tests/cases/icg_model.v "$rtl"/common/*.sv "$rtl"/tile/*.sv "$rtl"/top/*.sv tests/cases/reset_xcheck_tb.sv \
   > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; exit 1; }
 
 status=0

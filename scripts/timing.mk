@@ -15,7 +15,9 @@ TIMING_THREADS := 2
 # A flat session holds about 9 GB and runs for about 25 minutes, most of it in the SDC's
 # measurement of the mean clock arrival over every register of the 16 tiles.
 TIMING_TIMEOUT ?= 3h
-FLAT_TIMING_OUT ?= build/checks/flat_timing
+CHECKS_DIR      ?= build/checks
+FLAT_TIMING_OUT ?= $(CHECKS_DIR)/flat_timing
+CLOCK_SKEW_OUT  ?= $(CHECKS_DIR)/clock_skew
 
 TIMING_ENV := TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_NETLIST=$(TILE_NETLIST) \
   TILE_SPEF=$(TILE_SPEF) TILE_LIB=$(TILE_SS_LIB) TOP_SDC=$(TIMING_TOP_SDC) \
@@ -29,4 +31,4 @@ check-flat-timing:
 	  TILE_FF_LIB=$(TILE_FF_LIB) scripts/flat_timing.sh
 
 check-clock-skew:
-	@env $(TIMING_ENV) scripts/clock_skew.sh
+	@env $(TIMING_ENV) CLOCK_SKEW_OUT=$(CLOCK_SKEW_OUT) scripts/clock_skew.sh

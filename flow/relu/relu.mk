@@ -26,10 +26,10 @@ $(RELU_SRC)/patched: $(RELU_STAMPS)/source.hash
 # RESYNTHESIS
 # The patched RTL goes through the released synthesis script unchanged. Its netlist is
 # what equivalence compares the ECO's layout with.
-$(RELU_STAMPS)/1_synth.hash: FORCE $(RELU_STAMPS)/source.hash
-	@$(STAMP) $@ --text "$(SYNTH_DELAY_PS) $(RELU_TILE_RTL)" flow/tile/1_synth.tcl $(COMMON_TCL) flow/common/platform.mk $(RELU_STAMPS)/source.hash
+$(RELU_STAMPS)/1_synth.hash: FORCE $(RELU_SRC)/patched
+	@$(STAMP) $@ --text "$(SYNTH_DELAY_PS) $(RELU_TILE_RTL)" flow/tile/1_synth.tcl $(COMMON_TCL) flow/common/platform.mk $(RELU_TILE_RTL)
 
-$(RELU_TILE_DIR)/1_synth.v: $(RELU_STAMPS)/1_synth.hash | $(RELU_SRC)/patched
+$(RELU_TILE_DIR)/1_synth.v: $(RELU_STAMPS)/1_synth.hash
 	@mkdir -p $(RELU_TILE_DIR)/logs $(RELU_TILE_DIR)/reports
 	@echo "relu: 1_synth"
 	@RESULT_DIR=$(RELU_TILE_DIR) SYNTH_DELAY_PS=$(SYNTH_DELAY_PS) TILE_RTL="$(RELU_TILE_RTL)" \
