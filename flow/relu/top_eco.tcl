@@ -53,20 +53,52 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# TILE PIN PATHS
+# The worst slack of the paths into and out of the tiles' pins, in ps.
+proc tile_pin_slack {corner delay} {
+  set tiles [get_cells -filter "ref_name == cgra_tile" *]
+  set worst 1e9
+  foreach side {-to -from} direction {input output} {
+    foreach path [find_timing_paths $side [get_pins -of_objects $tiles -filter "direction == $direction"] \
+        -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [$path slack] * 1e12)}]
+    }
+  }
+  return $worst
+}
+
+proc tile_pin_line {label} {
+  set line "$label, tile pins"
+  foreach corner $::corners {
+    append line [format ", %s setup %.1f hold %.1f" [string toupper $corner] \
+      [tile_pin_slack $corner max] [tile_pin_slack $corner min]]
+  }
+  puts $line
+  return $line
+}
+
 # REPAIR
-# The ECO tile's views carry no optimism across its pins, so the repair works to the
-# SDC alone, and only where the new views leave hold under the flow's target: Vt swaps
-# first, which keep every wire, then hold buffers.
+# Only the views changed, so the repair runs only where they leave a path across a tile
+# pin under the flow's targets: Vt swaps first, which keep every wire, then hold
+# buffers. The new views carry no optimism across the tile's pins, so the repair works
+# to the SDC alone, without the released stage's extra margin there.
 set vt_swaps {}
-set lines [list [slack_line "released top, ECO tile views"]]
+set lines [list [slack_line "released top, ECO tile views"] [tile_pin_line "released top, ECO tile views"]]
 set hold_swaps 0
-set hold_worst [tcl::mathfunc::min [worst_path_slack ss min] [worst_path_slack ff min]]
-if {$hold_worst < $hold_target_ps} {
+set tile_hold [tcl::mathfunc::min {*}[lmap corner $corners {tile_pin_slack $corner min}]]
+set tile_setup [tcl::mathfunc::min {*}[lmap corner $corners {tile_pin_slack $corner max}]]
+if {$tile_setup < 0} {
+  error [format "setup across the tile pins is %.1f ps, which this stage does not repair" $tile_setup]
+}
+set route_again 0
+if {$tile_hold < $hold_target_ps} {
   set hold_swaps [swap_for_hold $corners $hold_target_ps $hold_setup_reserve_ps]
   lappend lines [slack_line "after hold swaps"]
+  set hold_worst [tcl::mathfunc::min [worst_path_slack ss min] [worst_path_slack ff min]]
+  set route_again [expr {$hold_worst < $hold_target_ps}]
+} else {
+  lappend lines [format "no repair: hold across the tile pins %.1f ps, target %d ps" $tile_hold $hold_target_ps]
 }
-set hold_worst [tcl::mathfunc::min [worst_path_slack ss min] [worst_path_slack ff min]]
-set route_again [expr {$hold_worst < $hold_target_ps}]
 if {$route_again} {
   remove_fillers
   set_routing_layers -signal M2-M7 -clock M4-M7
