@@ -170,3 +170,102 @@ Second review
        ``+test=reset_cfg`` and ``+test=reset_both`` (each reset alone and
        together at its minimum length, in mid-traffic and in each cycle of a
        transfer, with an access in the first cycle after it)
+
+Review of the RELU field (release 1.1)
+--------------------------------------
+
+The field was reviewed from the requirements and *Medlar-CGRA interface* alone,
+before its RTL was written, by working the cases below through the text. Rows
+whose outcome already followed from the text are marked "holds".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RELU = 1 with SAT8 = 0 and 1 on positive, negative, saturating and
+       zero sums (x = -4000 with s = 4 and SAT8 = 1 clamps to -128, then 0).
+     - holds
+     - Clamping to the width and then to 0 gives the same word as the other
+       order, since both ranges hold 0.
+     - ``+relu`` in the arith run (MAC LOAD operands at s = 0, 4, 6, 9, 13
+       and 31, both widths, both saturation bounds, every word against the
+       model)
+   * - Sums that round to -1 and to 0 from below (x = -3 and -5 with s = 1
+       and 3, x = -(2^(s-1)) exactly, s = 0).
+     - holds
+     - All give 0 with RELU = 1, and 0xFFFF or 0 with RELU = 0.
+     - ``+relu`` (MAC sums -5, -4, -1, 0, 3, 4, -129 and -512 at s = 0 and 3)
+   * - An operand taken at the edge at which group 4 is applied: the text
+       gave the rule for MAC flags and memory pointers, but not for the
+       shifter, so a design that bypassed the shadow into the stored RELU
+       would fit it.
+     - low
+     - The shifter section states that such an operand is taken with the old
+       selects and SRC and stored with the old s, SAT8 and RELU. See
+       "Shifter".
+     - ``+relu`` (swaps with operands in flight, group 4 delay 0 and 4 to 9,
+       with stalls)
+   * - With the MAC groups and group 4 on equal delays, the old context's last
+       two sums reach the shifter after group 4 is applied and are rectified
+       with the new RELU.
+     - holds
+     - Consistent with the text, since controls travel per unit. A note
+       says group 4's delay must be at least the MAC groups' plus 2 for the
+       old sums to keep the old controls. See "Shifter".
+     - ``+relu`` (swap cases at group 4 delay 0 and above)
+   * - Word 0x07 holds fields of groups 2, 3 and 4. With group 2 on delay 0
+       and group 4 on delay 2, a write of 0x07 that lands at group 2's copy
+       edge reaches group 4 two steps later in the same context, while the
+       collision table said the write belongs to the next context.
+     - low
+     - The table row now says that the copy takes the old word, the write
+       lands after it, and a group of that word copied later in the same swap
+       takes the new value. See "Collisions and ordering".
+     - none at the top, where COMMIT refuses every shadow write until the
+       copies are done (a tile-level test is still missing)
+   * - A scan shift leaves the shadow and active RELU, the stored RELU and the
+       valid bits arbitrary, and the text said nothing about state after scan.
+     - moderate
+     - Functional operation after a scan test starts with a core and a cfg
+       reset, with both resets held high during the shift. See "Top ports".
+     - ``make relu-check-scan-tile`` and ``make relu-check-scan-top`` (the
+       new flops shift through chain 3); no test runs functional operation
+       after a scan shift
+   * - The chain lengths were not given, and release 1.1 lengthens them.
+     - low
+     - The length is set by scan insertion and taken from the scan-inserted
+       netlist. See "Top ports".
+     - ``make relu-check-scan-tile`` (chain 3 at 827 flops)
+   * - Core reset, cfg reset and both, each met with RELU = 1 active and a
+       result in flight.
+     - holds
+     - The core reset clears RELU with the rest of the context. The cfg reset
+       leaves it set.
+     - ``+relu`` (each reset with RELU = 1 and a packet in flight: RELU must
+       stay set across the register-port reset and be 0 after a core reset)
+   * - Register-port reads of 0x1n07 and 0x2007.
+     - holds
+     - They return 0, as every shadow word does. 0x0007 is SWAP_COUNT.
+     - none (the bench reads no shadow word address)
+   * - The release can't be read from the register port (ID is the same and
+       shadow words read 0), so release 1.0 given RELU = 1 silently returns
+       negative words.
+     - low
+     - Stated in "Shifter": software must know which release it drives.
+     - none (a statement only)
+   * - The shifter's result valid bit was not stated, so a rectified 0 could
+       be taken for a bubble.
+     - low
+     - The result register loads the operand's valid bit in each step, and
+       RELU never changes it. See "Shifter".
+     - ``+relu`` (every output word and its valid bit against the model)
+   * - "Shadow writes are the only state changes that ignore the stall"
+       conflicted with the tile reset, which the top applies while the stall
+       is high.
+     - low
+     - "Apart from reset" added. See "Terms".
+     - released ``+test=reset_core``

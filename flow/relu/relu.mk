@@ -1,4 +1,4 @@
-RELU_DIR      := build/relu
+RELU_DIR      ?= build/relu
 RELU_SRC      := $(RELU_DIR)/src
 RELU_STAMPS   := $(RELU_DIR)/stamps
 RELU_TILE_DIR := $(RELU_DIR)/cgra_tile
