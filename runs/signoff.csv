@@ -12,6 +12,19 @@ cgra_tile,setup_slack_ns,0.021884
 cgra_tile,synth_cells,25356
 cgra_tile,timed_endpoints,13668
 cgra_tile,wire_length_um,311908
+cgra_tile_relu,bench_macs_per_cycle,64
+cgra_tile_relu,cell_area_um2,4375.56
+cgra_tile_relu,core_area_um2,6950.81
+cgra_tile_relu,die_area_um2,7315.66
+cgra_tile_relu,excepted_endpoints,0
+cgra_tile_relu,exceptions,2
+cgra_tile_relu,hold_slack_ns,0.005123
+cgra_tile_relu,period_ns,1.176
+cgra_tile_relu,power_mw,4.31577
+cgra_tile_relu,setup_slack_ns,0.021668
+cgra_tile_relu,synth_cells,25294
+cgra_tile_relu,timed_endpoints,13680
+cgra_tile_relu,wire_length_um,312176
 cgra_top,bench_macs_per_cycle,64
 cgra_top,cell_area_um2,2576.29
 cgra_top,core_area_um2,188377
