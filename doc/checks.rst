@@ -7,7 +7,8 @@ leaves to the project: scan shift, the four-state state after reset, timing
 across the hierarchy, the threshold-voltage mix, the floorplan rules and clock
 skew. Each is a make target that prints its figures, exits non-zero on a miss
 or on an input it cannot read, and has been seen to fail on a bad input.
-``make signoff`` runs all of them after the sign-off runs.
+``make signoff`` runs all of them on release 1.1's build beside the top's
+sign-off run, and ``make signoff-1.0`` on release 1.0's build after it.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +62,25 @@ or on an input it cannot read, and has been seen to fail on a bad input.
        enables (also run in CI on the globally placed tile)
      - as above
      - settings that give 55% utilization
+
+Release 1.1
+-----------
+
+The RELU ECO is checked by the same scripts on its own build, through
+``make relu-checks`` (one target per check, ``relu-check-reset-x`` to
+``relu-check-floorplan-tile``), with results in ``build/relu/checks``. The
+reset check compiles the patched copy of the RTL. The tile's scan check reads
+the ECO stage's chain report (``reports/12_eco_stitch.rpt``), since the new
+flops lengthen chain 3. The top's scan check reads the ECO top with the ECO
+tile, and the top's own chain report, which the ECO does not change. Flat
+timing and clock skew read the ECO top's netlist and SPEF and the ECO tile's
+netlist, SPEF and views. The floorplan checks read the final databases. The
+tile's starting utilization is read from the released tile's scan database,
+since the ECO starts from the released layout and has no floorplan of its own.
+Each check's output folder and the RTL root of the reset check are make
+variables (``CHECKS_DIR``), so that the released targets write where they did.
+``make relu-checks`` with a missing ECO database was seen to fail each check on
+its missing input.
 
 Scan shift
 ----------

@@ -404,3 +404,37 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 0 outside the stock classes
      - 16,580
      - 2,576
+   * - `tile-relu-first <tile-relu-first.rst>`_
+     - cgra_tile
+     - RELU ECO on the released routed tile, repaired, routed and extracted
+       (23 cells of the change, 9 hold buffers, 71 Vt swaps, no start cell
+       moved)
+     - +21.7
+     - 0
+     - +5.1
+     - 0
+     - 0 outside the stock classes
+     - 32,441
+     - 4,376
+   * - `top-relu-first <top-relu-first.rst>`_
+     - cgra_top
+     - released top timed on the ECO tile's views, no repair needed, GDS with
+       the ECO tile
+     - +139.6
+     - 0
+     - +5.0
+     - 0
+     - -
+     - 16,580
+     - 2,576
+   * - `flat-timing-relu <flat-timing-relu.rst>`_
+     - whole design
+     - flat timing of the ECO build, new tile views 0.7 to 2.9 ps pessimistic
+       against it
+     - +21.7
+     - 0
+     - +4.7
+     - -
+     - -
+     - 535,636
+     - -

@@ -32,6 +32,15 @@ in the cycle, so each result bit only gains the AND2. Each new flop joins the
 scan chain right after its twin. All three twins are in chain 3, which grows
 from 824 to 827 flops and now ends inverted at scan_out.
 
+.. image:: images/cgra_tile_relu_eco.png
+   :width: 300
+   :alt: ECO cells in the tile
+
+The 32 added cells (red) and the 58 start cells swapped to another Vt (blue),
+all in the shifter and the context's group 4 registers at the tile's east edge
+(``reports/eco_cells.png``, from ``flow/relu/eco_image.py`` on the released
+and the ECO DEF). The routed ECO tile is ``images/cgra_tile_relu_route.png``.
+
 Stages
 ------
 

@@ -73,7 +73,8 @@ $(RELU_STAMPS)/11_final.hash: FORCE $(RELU_STAMPS)/10_trim.hash
 	@$(STAMP) $@ flow/tile/11_final.tcl $(TILE_BACKEND) $(RELU_STAMPS)/10_trim.hash
 
 $(RELU_STAMPS)/11_gds.hash: FORCE $(RELU_STAMPS)/11_final.hash
-	@$(STAMP) $@ --text "$(TILE_LEFS) $(TILE_GDS)" flow/tile/gds.py flow/tile/route_image.py $(RELU_STAMPS)/11_final.hash
+	@$(STAMP) $@ --text "$(TILE_LEFS) $(TILE_GDS)" flow/tile/gds.py flow/tile/route_image.py flow/relu/eco_image.py \
+	  $(RELU_STAMPS)/11_final.hash
 
 $(RELU_STAMPS)/12_abstract.hash: FORCE $(RELU_STAMPS)/11_final.hash
 	@$(STAMP) $@ flow/relu/tile_views.tcl $(TILE_FUNC_SDC) $(SIGNOFF_SDC) $(TILE_COMMON) $(RELU_STAMPS)/11_final.hash
@@ -104,6 +105,8 @@ $(RELU_TILE_DIR)/11_final.gds: $(RELU_STAMPS)/11_gds.hash | $(RELU_TILE_DIR)/11_
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt $(RELU_TILE_DIR)/11_final.partial.gds cgra_tile $(TILE_LEFS) --gds $(TILE_GDS))
 	@mv $(RELU_TILE_DIR)/11_final.partial.gds $@
 	$(call relu_stage,11_image,$(PYTHON_EXE) flow/tile/route_image.py $@ $(RELU_TILE_DIR)/reports/11_final.png)
+	$(call relu_stage,11_eco_image,QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/relu/eco_image.py $(TILE_DIR)/11_final.def \
+	  $(RELU_TILE_DIR)/11_final.def $(RELU_TILE_DIR)/reports/eco_cells.png)
 
 # One corner in each session, as for the released views.
 $(RELU_TILE_DIR)/abstract/cgra_tile.lef: $(RELU_STAMPS)/12_abstract.hash | $(RELU_TILE_DIR)/11_final.odb
