@@ -6,8 +6,8 @@ include flow/tile/tile.mk
 -include flow/top.mk
 -include scripts/timing.mk
 -include scripts/structure.mk
--include scripts/handoff.mk
 -include flow/relu/relu.mk
+-include scripts/handoff.mk
 -include scripts/relu_checks.mk
 
 all: tile

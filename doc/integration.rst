@@ -9,8 +9,13 @@ partition sits in the notch of the L and is not part of the block. Ports,
 registers and cycle behaviour are given in *Medlar-CGRA interface*, and the
 derivations behind the figures below in *Medlar-CGRA plan*.
 
-Figures come from run signoff-clean-first, the clean ``make signoff`` that
-release 1.0 rests on, unless a row or paragraph names another run.
+Release 1.1 adds the shifter's RELU field (*Medlar-CGRA interface*, "Shifter")
+as an ECO on release 1.0's routed tile, and the top is only timed again on the
+new tile's views. The pins, outline, LEF and floorplan of both levels are those of
+release 1.0, and so are the top's netlist and DEF. Figures of release 1.1 come
+from runs tile-relu-first and top-relu-first, and figures of release 1.0 from
+run signoff-clean-first, the clean ``make signoff`` that release 1.0 rests on,
+unless a row or paragraph names another run.
 
 Views
 -----
@@ -28,6 +33,11 @@ that gives, for each file, what wrote it, its size and its SHA-256.
        shift
    * - cgra_top
      - GDS, LEF, netlist, SPEF, SDC for func and shift
+
+In release 1.1 the tile's GDS, netlist, SPEF and Liberty views and the top's
+GDS, which holds the new tile, are new. The tile's Liberty views are also
+written in a new way, so that no class of path across its pins reads better
+than flat timing (see "Open items").
 
 The kit has one set of extraction rules, so each level has one SPEF, which
 serves all three corners. The SDC files are the committed constraints as read
@@ -412,7 +422,17 @@ only. There is no capture-mode SDC and no pattern set.
 Open items
 ----------
 
-These views are release 1.0. ``make signoff`` from a clean checkout gave
+Release 1.1's views give SIGNOFF PASS at both levels in their ECO
+configurations, and every own check passes on them (signoff-relu-first). The
+tile reads setup +21.7 ps at SS and hold +5.1 ps at FF; the top reads setup +139.6 ps at SS and hold +4.7 ps at FF on the new views,
+hold +7.1 ps at FF across the tile pins, and port-register skew 36.4 ps at SS.
+Flat timing of the ECO build reads setup +21.7 ps at SS and hold +4.7 ps at
+FF, and the register-file read ports +27.1 ps at worst (flat-timing-relu).
+Release 1.1 has not yet been built in one call of ``make signoff`` from a clean
+checkout, and ``make release`` has not yet been run on it. ``make handoff``
+collects release 1.1's views, and ``make handoff-1.0`` release 1.0's.
+
+Release 1.0's views: ``make signoff`` from a clean checkout gave
 SIGNOFF PASS at both levels and passed every own check, and ``make release``
 passed the release bars at both levels on the same build
 (signoff-clean-first); ``signoff/pending`` is empty. The tile's sign-off run
@@ -423,13 +443,29 @@ netlist and SPEF in all 16 instances, reads setup +21.9 ps at SS and hold
 +4.7 ps at FF, and gives every register-file port a non-negative setup slack,
 the read ports +26.5 ps at worst.
 
-The tile's Liberty view is optimistic against flat timing in every class of
-path across tile pins, by 6.4 to 20.0 ps in hold and 4.4 to 23.9 ps in setup
-on the worst path of each class (top-route-fifth), because its setup and hold
-constraints carry no on-chip-variation derate. The top's last repair works to
-20 ps more hold uncertainty on those pins for that reason. Where the SoC times
-the array with the Liberty view, paths that end in a tile should keep that
-margin.
+Release 1.0's Liberty view of the tile is optimistic against flat timing in
+every class of path across tile pins, by 6.4 to 20.0 ps in hold and 4.4 to
+23.9 ps in setup on the worst path of each class (top-route-fifth).
+write_timing_model sets the SDC's derates aside, so its setup and hold arcs
+carry no on-chip-variation derate, which the top does not add to check arcs
+either. Its clock-to-output arcs take the latest arrival for hold too, and it
+times the tile from an ideal clock edge with one input slew. The top's last
+repair works to 20 ps more hold uncertainty on those pins for that reason.
+Where the SoC times the array with release 1.0's view, paths that end in a tile
+should keep that margin.
+
+Release 1.1's views are written by ``flow/relu/tile_views.tcl``. Its setup and
+hold arcs come from path searches in the tile under the SDC's own derates, as
+tables over clock and data transition, the FF view's clock-to-output arcs take
+the earliest arrival, each pin carries its range of loads, and setup arcs keep
+2.5 ps for the lumped clock pin. On the worst path of each class the views read
+0.7 to 2.9 ps worse than flat timing, in setup at SS and in hold at FF
+(flat-timing-relu). Two corners are left as they were in release 1.0 and are
+not compared with flat timing: the SS view's clock-to-output arcs are still the
+latest arrival, so hold at SS out of a tile can read up to about 16 ps better
+than it is, and the FF view's earliest arrival makes setup at FF out of a tile
+about 8 ps optimistic. The top has 20.2 ps of hold at SS and 302 ps of setup at
+FF.
 
 As to the views themselves:
 

@@ -438,3 +438,25 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - 535,636
      - -
+   * - `signoff-relu-first <signoff-relu-first.rst>`_
+     - cgra_tile
+     - release 1.1 tile signed off in its ECO configuration, SIGNOFF PASS
+       (28 passed); every own check passes on the ECO build
+     - +21.7
+     - 0
+     - +5.1
+     - 0
+     - 0 outside the stock classes
+     - 32,441
+     - 4,376
+   * - `signoff-relu-first <signoff-relu-first.rst>`_
+     - cgra_top
+     - release 1.1 top signed off in its ECO configuration on the ECO tile's
+       views, SIGNOFF PASS (31 passed)
+     - +139.6
+     - 0
+     - +4.7
+     - 0
+     - 0 outside the stock classes
+     - 16,580
+     - 2,576

@@ -61,6 +61,24 @@ describe() {
     *)
       return 1 ;;
   esac
+
+  # Release 1.1 is the RELU ECO on release 1.0's routed layout at both levels.
+  if [ "${HANDOFF_RELEASE:-1.1}" = 1.1 ]; then
+    case $1 in
+      cgra_tile/cgra_tile.gds)
+        writer="flow/tile/gds.py on the ECO tile's routed DEF, stage 11_gds of flow/relu/relu.mk (make relu-tile)" ;;
+      cgra_tile/cgra_tile.lef)
+        writer="write_abstract_lef in flow/relu/tile_views.tcl, SS session (make relu-tile); equal to release 1.0's" ;;
+      cgra_tile/cgra_tile_*.lib)
+        writer="flow/relu/tile_views.tcl, a session with one corner alone: check arcs from derated path searches (make relu-tile)" ;;
+      cgra_tile/cgra_tile.v|cgra_tile/cgra_tile.spef)
+        writer="flow/tile/11_final.tcl on the ECO tile (flow/relu/tile_eco.tcl, then the released repair stage), stage 11_final of flow/relu/relu.mk (make relu-tile-final)" ;;
+      cgra_top/cgra_top.gds)
+        writer="flow/top/gds.py on the ECO top's routed DEF with the ECO tile's GDS, stage 10_gds of flow/relu/relu.mk (make relu-top)" ;;
+      cgra_top/cgra_top.lef|cgra_top/cgra_top.v|cgra_top/cgra_top.spef)
+        writer="flow/top/10_final.tcl on the ECO top (flow/relu/top_eco.tcl), stage 10_final of flow/relu/relu.mk (make relu-top)" ;;
+    esac
+  fi
 }
 
 # DESIGN NAME IN EACH VIEW
@@ -107,7 +125,7 @@ else
 fi
 
 {
-  echo "Medlar-CGRA hand-off views"
+  echo "Medlar-CGRA hand-off views, release ${HANDOFF_RELEASE:-1.1}"
   echo
   echo "Collected by make handoff on $(date -u '+%Y-%m-%d %H:%M UTC') from commit $commit ($tree)."
   echo "make brings every source up to date with this checkout before it is collected, unless"
