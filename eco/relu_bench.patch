@@ -76,7 +76,7 @@
  
 --- a/tb/cgra_tb.sv
 +++ b/tb/cgra_tb.sv
-@@ -2748,6 +2748,354 @@
+@@ -2748,6 +2748,486 @@
      group_done("resets acting directly in test mode", group_errors);
    endtask
  
@@ -361,6 +361,128 @@
 +      fail("too few words across RELU swaps");
 +  endtask
 +
++  // ROUTES INTO MEMORY AND REGISTER WRITE PORTS
++  // Memory 1 port A takes lane words from the shifter. The words also go south to (2,1),
++  // which sends them back north into write port 1 of (2,2), so entry 9 ends with the
++  // last word. Memory 0 port A takes entry 9 from read port 3 in every step, so all
++  // eight of its words end as that last word too.
++  localparam int ROUTE_ENTRY = 9;
++
++  task automatic route_readback(output word_q memory_words);
++    tile_ctx_t contexts [16];
++    word_q in2;
++    logic [15:0] offset;
++    bit matched;
++    memory_words = test_words(8, 175);
++    in2 = test_words(4, 177);
++    for (int t = 0; t < 16; t++)
++      contexts[t] = idle_ctx();
++    contexts[UNIT0].sel[SNK_SHF_LO] = 5'(unit_in(0));
++    contexts[UNIT0].sel[SNK_MEM1A] = 5'(SRC_SHIFTER);
++    set_port(contexts[UNIT0], PORT_1A, MODE_WRITE, 0, 1, 7);
++    contexts[UNIT0].first[DIR_S] = 5'(unit_in(0));
++    contexts[tile_number(2, 1)].first[DIR_N] = 5'(link_source(DIR_N));
++    contexts[UNIT0].sel[SNK_RFW0 + 1] = 5'(link_source(DIR_S));
++    contexts[UNIT0].rf_write[1] = 5'(ROUTE_ENTRY);
++    contexts[UNIT0].rf_read[3] = 5'(ROUTE_ENTRY);
++    contexts[UNIT0].sel[SNK_MEM0A] = 5'(SRC_RF0 + 3);
++    set_port(contexts[UNIT0], PORT_0A, MODE_WRITE, 0, 1, 7);
++    contexts[UNIT2] = pass_ctx(1);
++    run_case_contexts("route set-up", contexts, memory_words, in2, dont_care(0), checked(in2));
++
++    // MAC 0 loads {port 1B word, lane word}, and ALU 1 adds its high half to the sum of
++    // memory 0 and entry 9. Tile (3,2) writes its own word 0x0D after (2,2) does, with
++    // other port 1B settings, so (2,2) must take only the word written to it.
++    for (int t = 0; t < 16; t++)
++      contexts[t] = idle_ctx();
++    contexts[UNIT0].sel[SNK_MAC0_A] = 5'(SRC_MEM1B);
++    contexts[UNIT0].sel[SNK_MAC0_B] = 5'(unit_in(0));
++    contexts[UNIT0].mac_load[0] = 1'b1;
++    set_port(contexts[UNIT0], PORT_1B, MODE_READ, 0, 1, 7);
++    set_port(contexts[UNIT0], PORT_0B, MODE_READ, 0, 1, 7);
++    contexts[UNIT0].rf_read[0] = 5'(ROUTE_ENTRY);
++    contexts[UNIT0].sel[SNK_ALU0_A] = 5'(SRC_MEM0B);
++    contexts[UNIT0].sel[SNK_ALU0_B] = 5'(SRC_RF0);
++    contexts[UNIT0].alu_op[0] = 4'(OP_ADD);
++    contexts[UNIT0].sel[SNK_ALU1_A] = 5'(SRC_MAC0_HI);
++    contexts[UNIT0].sel[SNK_ALU1_B] = 5'(SRC_ALU0);
++    contexts[UNIT0].alu_op[1] = 4'(OP_ADD);
++    contexts[UNIT0].first[unit_out(0)] = 5'(SRC_ALU1);
++    set_port(contexts[tile_number(3, 2)], PORT_1B, MODE_READ, 8, 1, 7);
++    contexts[UNIT2] = pass_ctx(1);
++    run_case_contexts("route read-back", contexts, test_words(8, 179), in2, dont_care(8), checked(in2));
++
++    // port 1B reads in every step, so the packet sees memory 1 in some rotation
++    offset = 16'(2 * memory_words[7]);
++    matched = 1'b0;
++    for (int rotation = 0; rotation < 8; rotation++) begin
++      bit same;
++      same = 1'b1;
++      for (int i = 0; i < 8; i++)
++        if (checked_words[0][i] - offset !== memory_words[(i + rotation) % 8])
++          same = 1'b0;
++      matched |= same;
++    end
++    checks++;
++    if (!matched)
++      fail("memory 1, memory 0 and entry 9 do not read back as written");
++  endtask
++
++  // APPLY AFTER A STALL
++  // Lanes 0 and 2 are empty at the swap, so they stop the array once their reports have
++  // travelled, and the tiles stall with the swap counter at STALL_COUNT until words are
++  // queued. The north link's first select and the east link's second select wait exactly
++  // that many steps, so both must apply at the end of the first step after the stall.
++  // Port 1B goes on reading memory 1 from the read-back until it goes idle 7 steps later,
++  // which leaves eight words on each link. Tile (3,2) forwards the east words to lane b.
++  localparam int STALL_COUNT = 6;
++
++  task automatic stalled_apply(word_q memory_words);
++    tile_ctx_t contexts [16];
++    want_q want;
++    logic [15:0] words [8];
++    int first_read;
++    int timeout;
++    for (int t = 0; t < 16; t++)
++      contexts[t] = idle_ctx();
++    contexts[UNIT0].first[DIR_N] = 5'(SRC_MEM1B);
++    contexts[UNIT0].delay[GRP_FIRST + DIR_N] = 6'(STALL_COUNT);
++    contexts[UNIT0].second[DIR_E] = 5'(SRC_MEM1B);
++    contexts[UNIT0].delay[GRP_SECOND + DIR_E] = 6'(STALL_COUNT);
++    contexts[UNIT0].delay[GRP_MEM1B] = 6'(STALL_COUNT + 7);
++    contexts[tile_number(3, 2)].first[DIR_N] = 5'(link_source(DIR_W));
++    wait_commit_clear();
++    write_contexts(contexts);
++    csr_write(REG_OUT0_WORDS, 32'd16);
++    out_words_set[0] = 16;
++    clear_outputs();
++    commit_context(L_MIN);
++    core_cycles(60);
++
++    // both lanes leave their drained state at the swap, so both are given a last beat
++    queue_words(0, test_words(4, 181), 1'b1);
++    queue_words(2, test_words(4, 183), 1'b1);
++    timeout = 0;
++    while (!(1'b1 inside {out_beat_last[0]}) && timeout < 2000) begin
++      @(negedge core_clk);
++      timeout++;
++    end
++
++    // Port 1B read in all but the swap step of the read-back's context, then once in the
++    // swap step and in each step after it here. Lane b's words arrive two steps after
++    // lane a's, which packs them as a0 a1 a2 b0 a3 b1 ... a7 b5 b6 b7.
++    first_read = (UNIT_LENGTH - 1 + STALL_COUNT) % 8;
++    for (int i = 0; i < 8; i++)
++      words[i] = memory_words[(first_read + i) % 8];
++    for (int step = 0; step < 10; step++) begin
++      if (step < 8)
++        want.push_back({1'b1, words[step]});
++      if (step >= 2)
++        want.push_back({1'b1, words[step - 2]});
++    end
++    check_packet("link selects applied after a stall", 0, want);
++  endtask
++
 +  task automatic test_relu();
 +    int group_errors;
 +    word_q in0;
@@ -412,6 +534,16 @@
 +    port_1b_readback();
 +    group_done("port 1B settings after later writes", group_errors);
 +
++    begin
++      word_q memory_words;
++      group_errors = errors;
++      route_readback(memory_words);
++      group_done("memory and register write routes", group_errors);
++      group_errors = errors;
++      stalled_apply(memory_words);
++      group_done("field group applied after a stall", group_errors);
++    end
++
 +    group_errors = errors;
 +    relu_reset("register port", 1'b0, 1'b1);
 +    group_done("RELU kept over a register port reset", group_errors);
@@ -431,7 +563,7 @@
    // RUN SELECTION
    longint watchdog_ns = 60000;
  
-@@ -2758,6 +3106,8 @@
+@@ -2758,6 +3238,8 @@
        "workload", "stall", "reset_core", "array": watchdog_ns = 40000;
        default: watchdog_ns = 20000;
      endcase
@@ -440,7 +572,7 @@
      #(watchdog_ns * 1ns);
      $display("ERROR watchdog expired in test %s", test_name);
      $display("BENCH FAIL");
-@@ -2782,8 +3132,13 @@
+@@ -2782,8 +3264,13 @@
        "array":    test_array();
        "reset_cfg": test_reset_cfg();
        "reset_both": test_reset_both();

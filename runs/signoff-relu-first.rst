@@ -61,18 +61,16 @@ mutants from them). Without that list the draw met the new logic once, on one
 data bit of the result multiplexer, and caught 30 of 30 and 20 of 20. With it,
 every mutant in the new logic was caught (the clamp stuck at 1, the active
 field stuck at 1, a bit of the result multiplexer), and the run caught 26 of
-30 and 19 of 20. The survivors need better tests:
+30 and 19 of 20. The survivors, caught by the cases of the next section:
 
 - ``cgra_tile.sv`` line 142, a select bit of the memory 0 port A write sink
   stuck at 0;
 - ``cgra_context.sv`` line 39, one comparator each of the select decoders of
   sinks 12 and 15 stuck at 1;
 - ``cgra_context.sv`` line 238, the step term of a group's apply stuck at 1,
-  which may be equivalent, since an apply in a stall cycle is repeated at the
-  next step with the same shadow;
+  first taken as possibly equivalent;
 - ``cgra_context.sv`` line 53, the write enable of shadow word 0x0D's clock
-  gate inverted, which may not be observable from the top, where the word only
-  loads one cycle later with the same data.
+  gate inverted, first taken as not observable from the top.
 
 The top
 -------
@@ -123,10 +121,35 @@ Own checks
 
 Flat timing and the views' comparison are in flat-timing-relu.
 
+Bench cases for the survivors
+-----------------------------
+
+Three cases were then added to the RELU run, on tile (2,2) and its
+neighbours, each checked word for word against the model: a route set-up and
+read-back in which memory 0 port A takes register read port 3 (#0), memory 1
+port A takes the shifter (#21) and write port 1 takes the south link (#28),
+while tile (3,2) writes its own word 0x0D after (2,2) with other port 1B
+settings (#93, which is observable because cfg_addr and cfg_wdata reach every
+tile and only cfg_we is per tile), and a swap whose link selects wait through
+a stall, with an exact 16-word packet expected (#13, not equivalent: the
+mutant applies group 17 at the end of a stall cycle, one step early). Each
+case was first run by hand against the mutated netlist with the mutant
+selected. A function run of the ECO configuration's checks (lock, design,
+bench, coverage, mutants; ``-j 3``, the same draw) on the new bench then gave::
+
+  PASS  bench        15 of 15 items passed, 449 s
+  PASS  coverage     3 of 3 items passed, 450 s
+  PASS  mutants      9 of 9 items passed, 988 s
+
+with 30 of 30 and 20 of 20 caught, lines and branches 100%, and 33.1 s of
+simulation (82.0 us simulated, 1 us more than before). The recording run's
+figures in ``runs/signoff.csv`` are those of the bench before these cases.
+
 What this run leaves out
 ------------------------
 
 - One call of ``make signoff`` from a clean checkout, and ``make release`` on
   release 1.1's configurations, were not run. ``make handoff`` collected
   release 1.1's 15 views and its manifest from this build, with nothing open.
-- The five surviving tile mutants above.
+- The tile's recording run predates the survivors' bench cases; a whole run
+  on the new bench is left for the one-call build.
