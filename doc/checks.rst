@@ -125,6 +125,14 @@ tile's Liberty view and the top's SPEF, and writes both worst slacks and their
 difference to ``tile_model.rpt``. It fails on a missing input, a session that
 stops early or a class without a path. No limit is set on the difference.
 
+``make relu-tile-model-corners`` times the same classes on the ECO build in
+the four cases that the check leaves out (hold at SS, setup at FF, setup and
+hold at TT), each view at its own corner and each corner in its own session.
+It is a measurement for the integration notes, so it is not part of
+``make relu-checks`` and sets no limit. It fails on a missing input, a session
+that stops early or links a tile without its view, an unparsed line or a
+missing class figure.
+
 Threshold-voltage mix
 ---------------------
 

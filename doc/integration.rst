@@ -460,12 +460,33 @@ tables over clock and data transition, the FF view's clock-to-output arcs take
 the earliest arrival, each pin carries its range of loads, and setup arcs keep
 2.5 ps for the lumped clock pin. On the worst path of each class the views read
 0.7 to 2.9 ps worse than flat timing, in setup at SS and in hold at FF
-(flat-timing-relu). Two corners are left as they were in release 1.0 and are
-not compared with flat timing: the SS view's clock-to-output arcs are still the
-latest arrival, so hold at SS out of a tile can read up to about 16 ps better
-than it is, and the FF view's earliest arrival makes setup at FF out of a tile
-about 8 ps optimistic. The top has 20.2 ps of hold at SS and 302 ps of setup at
-FF.
+(flat-timing-relu). The TT view reads 0.7 to 2.5 ps worse than flat timing in
+setup at TT. Each view holds one clock-to-output arrival, the latest in the SS
+and TT views and the earliest in the FF view, so a view used for the other
+check is optimistic on paths that leave a tile through a link output (link
+hops and paths into an outbound adapter). Against flat timing, on the worst
+path of each class (tile-views-corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View and check
+     - Paths from link outputs
+     - Paths into a tile
+   * - SS view, hold at SS
+     - up to 17.6 ps optimistic
+     - 2.1 to 2.2 ps pessimistic
+   * - TT view, hold at TT
+     - up to 12.5 ps optimistic
+     - 1.9 to 2.1 ps pessimistic
+   * - FF view, setup at FF
+     - up to 11.0 ps optimistic
+     - 1.1 to 1.3 ps pessimistic
+
+An SoC that signs these checks with the views should add that much hold or
+setup uncertainty on paths from the tile's link outputs. The top has 20.2 ps
+of hold at SS and 302 ps of setup at FF, and flat slack is positive in all
+four cases.
 
 As to the views themselves:
 

@@ -166,3 +166,8 @@ is (``link_s_out_data[0]``). The FF view's earliest arrival makes setup at FF ou
 of a tile about 8 ps optimistic. The TT view is not compared at all. The
 comparison covers the worst path of each class, not every path, and the 2.5 ps
 allowance rests on two measured clock buffers.
+
+These four cases were measured afterwards on the same build
+(tile-views-corners): hold at SS 17.6 ps and setup at FF 11.0 ps optimistic
+from link outputs, TT setup 0.7 to 2.5 ps pessimistic, TT hold 12.5 ps
+optimistic from link outputs.

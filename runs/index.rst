@@ -438,6 +438,18 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - 535,636
      - -
+   * - `tile-views-corners <tile-views-corners.rst>`_
+     - whole design
+     - release 1.1 tile views against flat timing in hold at SS, setup at FF
+       and both at TT: link outputs up to 17.6 ps optimistic, the rest
+       pessimistic
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 535,636
+     - -
    * - `signoff-relu-first <signoff-relu-first.rst>`_
      - cgra_tile
      - release 1.1 tile signed off in its ECO configuration, SIGNOFF PASS

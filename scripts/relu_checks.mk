@@ -72,3 +72,17 @@ relu-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "relu-checks: not passed:$$failed"; exit 1; fi; \
 	echo "relu-checks: every own check passed on the ECO build"
+
+# TILE VIEWS AT THE OTHER CORNERS
+# A measurement beside the own checks, so not in RELU_CHECKS: hold at SS, setup at FF
+# and both at TT, each view against flat timing at its own corner.
+RELU_CORNERS_OUT ?= $(RELU_CHECKS_DIR)/tile_model_corners
+
+.PHONY: relu-tile-model-corners
+
+relu-tile-model-corners:
+	@env TOP_NETLIST=$(RELU_TOP_FINAL).v TOP_SPEF=$(RELU_TOP_FINAL).spef TILE_NETLIST=$(RELU_TILE_FINAL).v \
+	  TILE_SPEF=$(RELU_TILE_FINAL).spef TOP_SDC=$(TIMING_TOP_SDC) TILE_SS_LIB=$(RELU_TILE_VIEW)_ss.lib \
+	  TILE_TT_LIB=$(RELU_TILE_VIEW)_tt.lib TILE_FF_LIB=$(RELU_TILE_VIEW)_ff.lib \
+	  TIMING_CPUS=$(TIMING_CPUS) TIMING_THREADS=$(TIMING_THREADS) TIMING_TIMEOUT=$(TIMING_TIMEOUT) \
+	  CORNERS_OUT=$(RELU_CORNERS_OUT) scripts/tile_model_corners.sh
