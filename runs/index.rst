@@ -472,3 +472,14 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 0 outside the stock classes
      - 16,580
      - 2,576
+   * - `signoff-relu-clean-stopped <signoff-relu-clean-stopped.rst>`_
+     - cgra_tile
+     - one call of make signoff on a clean clone, stopped in 10_route with
+       other runs on the machine; databases through 8_cts equal release 1.0's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
