@@ -57,7 +57,8 @@ Review of the plan
        a wrong one), ``+test=workload`` and ``+test=stall`` (re-steer count 0
        across the swap). The shadow write that meets a group copy at one edge
        can't occur at the top, because COMMIT drops every write until the
-       copies are done, and has no tile-level test yet
+       copies are done. In release 1.1's bench, ``+relu`` drives a tile on its
+       own pins for that case (below)
    * - core_rst_n asserts while the registered stall is high or a group's
        enable is low. The gated registers see no edge during reset, and after
        release a link keeps its valid bit and sends a stale word.
@@ -225,8 +226,12 @@ whose outcome already followed from the text are marked "holds".
      - The table row now says that the copy takes the old word, the write
        lands after it, and a group of that word copied later in the same swap
        takes the new value. See "Collisions and ordering".
-     - none at the top, where COMMIT refuses every shadow write until the
-       copies are done (a tile-level test is still missing)
+     - ``+relu`` (a tile and its model on their own pins in the bench, groups
+       2, 3 and 4 on delays 0, 1 and 2, word 0x07 written in the swap's own
+       cycle so that it lands at group 2's copy edge; every link word is
+       checked against the model and against the stated rule, and at least 8
+       negative sums must come out as 0). At the top COMMIT refuses every
+       shadow write until the copies are done
    * - A scan shift leaves the shadow and active RELU, the stored RELU and the
        valid bits arbitrary, and the text said nothing about state after scan.
      - moderate
@@ -250,7 +255,9 @@ whose outcome already followed from the text are marked "holds".
    * - Register-port reads of 0x1n07 and 0x2007.
      - holds
      - They return 0, as every shadow word does. 0x0007 is SWAP_COUNT.
-     - none (the bench reads no shadow word address)
+     - ``+relu`` (0x1A07, 0x1D07, 0x1007 and 0x2007 read 0 with every field
+       of word 0x07 set, and 0x0007 still reads SWAP_COUNT, two more after two
+       swaps)
    * - The release can't be read from the register port (ID is the same and
        shadow words read 0), so release 1.0 given RELU = 1 silently returns
        negative words.

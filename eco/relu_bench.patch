@@ -76,10 +76,247 @@
  
 --- a/tb/cgra_tb.sv
 +++ b/tb/cgra_tb.sv
-@@ -2748,6 +2748,486 @@
+@@ -2748,6 +2748,752 @@
      group_done("resets acting directly in test mode", group_errors);
    endtask
  
++  // TILE ON ITS OWN PINS
++  // COMMIT refuses shadow writes until every group of a swap is applied, so the register
++  // port can't land a write on a group copy. This tile and its model take stall, swap and
++  // the configuration port from the bench, and their clock runs only while a case uses them.
++  logic             direct_clock_on = 1'b0;
++  logic             direct_clk;
++  logic             direct_rst_n = 1'b1;
++  logic             direct_stall = 1'b1;
++  logic             direct_swap = 1'b0;
++  logic             direct_cfg_we = 1'b0;
++  logic [7:0]       direct_cfg_addr = '0;
++  logic [31:0]      direct_cfg_wdata = '0;
++  logic [3:0][15:0] direct_in_data = '0;
++  logic [3:0]       direct_in_valid = '0;
++  logic [3:0][15:0] dut_direct_out_data;
++  logic [3:0]       dut_direct_out_valid;
++  logic [3:0][15:0] mdl_direct_out_data;
++  logic [3:0]       mdl_direct_out_valid;
++  logic [3:0][31:0] mdl_direct_out_context;
++  logic [3:0]       direct_scan_out;
++  logic [31:0]      direct_resteer_count;
++  logic [31:0]      direct_mac_pairs;
++  bit               judge_direct = 1'b0;
++  int               direct_compared = 0;
++
++  // The enable changes while core_clk is low, so the gated clock has no glitch.
++  assign direct_clk = core_clk & direct_clock_on;
++
++  cgra_tile direct_tile (
++    .core_clk         (direct_clk),
++    .rst_n            (core_rst_n & direct_rst_n),
++    .link_n_in_data   (direct_in_data[DIR_N]),
++    .link_n_in_valid  (direct_in_valid[DIR_N]),
++    .link_n_out_data  (dut_direct_out_data[DIR_N]),
++    .link_n_out_valid (dut_direct_out_valid[DIR_N]),
++    .link_e_in_data   (direct_in_data[DIR_E]),
++    .link_e_in_valid  (direct_in_valid[DIR_E]),
++    .link_e_out_data  (dut_direct_out_data[DIR_E]),
++    .link_e_out_valid (dut_direct_out_valid[DIR_E]),
++    .link_s_in_data   (direct_in_data[DIR_S]),
++    .link_s_in_valid  (direct_in_valid[DIR_S]),
++    .link_s_out_data  (dut_direct_out_data[DIR_S]),
++    .link_s_out_valid (dut_direct_out_valid[DIR_S]),
++    .link_w_in_data   (direct_in_data[DIR_W]),
++    .link_w_in_valid  (direct_in_valid[DIR_W]),
++    .link_w_out_data  (dut_direct_out_data[DIR_W]),
++    .link_w_out_valid (dut_direct_out_valid[DIR_W]),
++    .stall            (direct_stall),
++    .swap             (direct_swap),
++    .cfg_we           (direct_cfg_we),
++    .cfg_addr         (direct_cfg_addr),
++    .cfg_wdata        (direct_cfg_wdata),
++    .scan_en          (1'b0),
++    .scan_in          (4'd0),
++    .scan_out         (direct_scan_out)
++  );
++
++  model_tile direct_model (
++    .core_clk         (direct_clk),
++    .rst_n            (core_rst_n & direct_rst_n),
++    .link_in_data     (direct_in_data),
++    .link_in_valid    (direct_in_valid),
++    .link_in_context  ('0),
++    .link_out_data    (mdl_direct_out_data),
++    .link_out_valid   (mdl_direct_out_valid),
++    .link_out_context (mdl_direct_out_context),
++    .stall            (direct_stall),
++    .swap             (direct_swap),
++    .cfg_we           (direct_cfg_we),
++    .cfg_addr         (direct_cfg_addr),
++    .cfg_wdata        (direct_cfg_wdata),
++    .resteer_count    (direct_resteer_count),
++    .mac_pairs        (direct_mac_pairs)
++  );
++
++  always @(negedge core_clk) begin
++    if (judge_direct) begin
++      for (int d = 0; d < 4; d++) begin
++        direct_compared++;
++        if (dut_direct_out_valid[d] !== mdl_direct_out_valid[d])
++          fail($sformatf("direct tile link %0d valid: design %b, model %b", d, dut_direct_out_valid[d],
++                         mdl_direct_out_valid[d]));
++        else if (dut_direct_out_valid[d] === 1'b1 && dut_direct_out_data[d] !== mdl_direct_out_data[d])
++          fail($sformatf("direct tile link %0d: design %h, model %h", d, dut_direct_out_data[d],
++                         mdl_direct_out_data[d]));
++      end
++    end
++  end
++
++  // Link n words of each cycle, and every link output after each edge
++  logic [16:0] direct_sent [$];
++  logic [16:0] direct_seen [4][$];
++
++  function automatic logic [15:0] direct_word(int index);
++    logic [31:0] h;
++    h = hash3(32'hD1EC_7000, index, 0);
++    if (index % 4 == 3)
++      return h[15:0];
++    return 16'($signed(h[9:0]));
++  endfunction
++
++  // One cycle: outputs of the last edge are kept, and the pins are set for the next edge.
++  task automatic direct_cycle(bit stream);
++    @(negedge core_clk);
++    for (int d = 0; d < 4; d++)
++      direct_seen[d].push_back({dut_direct_out_valid[d], dut_direct_out_data[d]});
++    direct_swap = 1'b0;
++    direct_cfg_we = 1'b0;
++    direct_in_valid[DIR_N] = stream;
++    direct_in_data[DIR_N] = stream ? direct_word(direct_sent.size()) : 16'h0;
++    direct_sent.push_back({stream, direct_in_data[DIR_N]});
++  endtask
++
++  task automatic direct_write(logic [7:0] address, logic [31:0] value);
++    direct_cfg_we = 1'b1;
++    direct_cfg_addr = address;
++    direct_cfg_wdata = value;
++  endtask
++
++  // SHADOW WRITE ON A GROUP COPY
++  // ALU 0 (group 2) waits 0 steps, ALU 1 (group 3) 1 and the shifter (group 4) 2. Word
++  // 0x07 holds A for the first context and B before the second swap, and C is written in
++  // the second swap's own cycle, so its write lands at group 2's copy. Group 2 must take
++  // B, groups 3 and 4 must take C two and three steps later, and the third swap gives
++  // group 2 C. Lane n words are summed with the constant by ALU 0, whose result goes east
++  // and into the shifter, which sends north; ALU 1 goes south.
++  localparam logic [15:0] DIRECT_CONSTANT = 16'hFF80;
++
++  task automatic direct_copy_collision();
++    tile_ctx_t words [3];
++    tile_ctx_t c;
++    int swaps [3];
++    int last_word;
++    int rectified;
++    int source;
++    logic [15:0] sum;
++    logic [15:0] want;
++    c = '0;
++    c.constant = DIRECT_CONSTANT;
++    c.sel[SNK_ALU0_A] = 5'(link_source(DIR_N));
++    c.sel[SNK_ALU0_B] = 5'(SRC_CONST);
++    c.sel[SNK_ALU1_A] = 5'(link_source(DIR_N));
++    c.sel[SNK_ALU1_B] = 5'(SRC_CONST);
++    c.sel[SNK_SHF_LO] = 5'(SRC_ALU0);
++    c.first[DIR_N] = 5'(SRC_SHIFTER);
++    c.first[DIR_E] = 5'(SRC_ALU0);
++    c.first[DIR_S] = 5'(SRC_ALU1);
++    c.delay[GRP_ALU0] = 6'd0;
++    c.delay[GRP_ALU1] = 6'd1;
++    c.delay[GRP_SHIFTER] = 6'd2;
++    words = '{c, c, c};
++    words[0].alu_op = {4'(OP_AND), 4'(OP_SUB)};
++    words[1].alu_op = {4'(OP_OR), 4'(OP_ADD)};
++    words[1].shift = 5'd2;
++    words[2].alu_op = {4'(OP_MAX), 4'(OP_XOR)};
++    words[2].alu_shift = {4'd3, 4'd5};
++    words[2].shift = 5'd1;
++    words[2].sat8 = 1'b1;
++    words[2].relu = 1'b1;
++    direct_sent.delete();
++    for (int d = 0; d < 4; d++)
++      direct_seen[d].delete();
++
++    // reset with the stall high, as the top does
++    direct_stall = 1'b1;
++    direct_rst_n = 1'b0;
++    direct_clock_on = 1'b1;
++    repeat (4)
++      direct_cycle(1'b0);
++    direct_rst_n = 1'b1;
++    repeat (2)
++      direct_cycle(1'b0);
++    judge_direct = 1'b1;
++    for (int i = 0; i < NUM_WORDS; i++) begin
++      direct_cycle(1'b0);
++      direct_write(WORD_ADDR[i], ctx_word(words[0], WORD_ADDR[i]));
++    end
++    direct_cycle(1'b0);
++    direct_stall = 1'b0;
++
++    // first context on A
++    repeat (2)
++      direct_cycle(1'b1);
++    swaps[0] = direct_sent.size() - 1;
++    direct_swap = 1'b1;
++    repeat (8)
++      direct_cycle(1'b1);
++    direct_write(8'h07, ctx_word(words[1], 'h07));
++    repeat (8)
++      direct_cycle(1'b1);
++
++    // second swap with C written in the same cycle
++    swaps[1] = direct_sent.size() - 1;
++    direct_swap = 1'b1;
++    direct_write(8'h07, ctx_word(words[2], 'h07));
++    repeat (16)
++      direct_cycle(1'b1);
++    swaps[2] = direct_sent.size() - 1;
++    direct_swap = 1'b1;
++    repeat (12)
++      direct_cycle(1'b1);
++    last_word = direct_sent.size() - 1;
++    repeat (8)
++      direct_cycle(1'b0);
++    judge_direct = 1'b0;
++    direct_stall = 1'b1;
++    direct_clock_on = 1'b0;
++
++    // Word k enters the link input register at the edge that ends cycle k. Its ALU results
++    // leave at edge k + 2 and its shifter result at edge k + 4, seen at k + 3 and k + 5. A
++    // swap in cycle s gives group 2's fields to words from s + 1, and those of groups 3
++    // and 4 to words from s + 2, because an operand taken at group 4's copy edge keeps
++    // the old shifter controls.
++    rectified = 0;
++    for (int k = swaps[0] + 3; k <= last_word; k++) begin
++      source = (k > swaps[2]) ? 2 : (k > swaps[1]) ? 1 : 0;
++      sum = alu_ref(int'(words[source].alu_op[0]), direct_sent[k][15:0], DIRECT_CONSTANT,
++                    int'(words[source].alu_shift[0]));
++      expect_equal($sformatf("direct tile ALU 0 on word %0d", k), direct_seen[DIR_E][k + 3], {1'b1, sum});
++
++      source = (k > swaps[1] + 1) ? 2 : 0;
++      want = alu_ref(int'(words[source].alu_op[1]), direct_sent[k][15:0], DIRECT_CONSTANT,
++                     int'(words[source].alu_shift[1]));
++      expect_equal($sformatf("direct tile ALU 1 on word %0d", k), direct_seen[DIR_S][k + 3], {1'b1, want});
++
++      want = requantize_relu(32'($signed(sum)), int'(words[source].shift), words[source].sat8, words[source].relu);
++      expect_equal($sformatf("direct tile shifter on word %0d", k), direct_seen[DIR_N][k + 5], {1'b1, want});
++      if (words[source].relu && sum[15] && want == 16'h0)
++        rectified++;
++    end
++    $display("NOTE direct tile: %0d words after the colliding write, %0d negative sums rectified, %0d model comparisons",
++             last_word - swaps[1], rectified, direct_compared);
++    checks++;
++    if (rectified < 8)
++      fail("too few negative sums reached RELU on the direct tile");
++  endtask
++
 +  // RELU
 +  // Each case judges its words with the bench's own arithmetic, and the model comparison
 +  // judges every output word besides, in the cases and between them.
@@ -483,10 +720,31 @@
 +    check_packet("link selects applied after a stall", 0, want);
 +  endtask
 +
++  // SHADOW WORD 0x07 ON THE REGISTER PORT
++  // Tile (0,0) gets every field of word 0x07 set, RELU among them, and the unit tiles
++  // keep the RELU words of the last case. Their TILE and BROADCAST addresses must read
++  // 0, while 0x0007 reads SWAP_COUNT, which the two halves cases move on by two.
++  task automatic relu_word_reads(output logic [31:0] swaps);
++    wait_commit_clear();
++    shadow_write(0, 'h07, 32'h00FF_FFFF);
++    csr_expect("TILE read of word 0x07 in (2,2)", tile_addr(UNIT0, 'h07), 32'h0);
++    csr_expect("TILE read of word 0x07 in (1,3)", tile_addr(UNIT2, 'h07), 32'h0);
++    csr_expect("TILE read of word 0x07 in (0,0)", tile_addr(0, 'h07), 32'h0);
++    csr_expect("BROADCAST read of word 0x07", broadcast_addr('h07), 32'h0);
++    csr_read(16'h0007, swaps);
++    checks++;
++    if (swaps == 32'h0)
++      fail("0x0007 reads 0 after the RELU cases");
++  endtask
++
 +  task automatic test_relu();
 +    int group_errors;
 +    word_q in0;
 +    word_q in2;
++    logic [31:0] swaps;
++    group_errors = errors;
++    direct_copy_collision();
++    group_done("shadow write on a group copy", group_errors);
 +    unit_lanes();
 +
 +    // MAC LOAD operands, INT8 in (2,2) and INT16 in (1,3)
@@ -514,6 +772,10 @@
 +             relu_sum_want(in0, 3, 1'b0), relu_sum_want(in2, 0, 1'b1));
 +    group_done("RELU on MAC sums", group_errors);
 +
++    group_errors = errors;
++    relu_word_reads(swaps);
++    group_done("word 0x07 reads 0", group_errors);
++
 +    // crossbar halves in (2,2), and a low half alone in (1,3)
 +    group_errors = errors;
 +    for (int i = 0; i < 2; i++) begin
@@ -529,6 +791,10 @@
 +               relu_halves_want(in2, 1, 1'(1 - i), 1'b1, 1'b0));
 +    end
 +    group_done("RELU on crossbar halves", group_errors);
++
++    group_errors = errors;
++    csr_expect("SWAP_COUNT two swaps later", 16'h0007, swaps + 32'd2);
++    group_done("0x0007 still reads SWAP_COUNT", group_errors);
 +
 +    group_errors = errors;
 +    port_1b_readback();
@@ -563,7 +829,7 @@
    // RUN SELECTION
    longint watchdog_ns = 60000;
  
-@@ -2758,6 +3238,8 @@
+@@ -2758,6 +3504,8 @@
        "workload", "stall", "reset_core", "array": watchdog_ns = 40000;
        default: watchdog_ns = 20000;
      endcase
@@ -572,7 +838,7 @@
      #(watchdog_ns * 1ns);
      $display("ERROR watchdog expired in test %s", test_name);
      $display("BENCH FAIL");
-@@ -2782,8 +3264,13 @@
+@@ -2782,8 +3530,13 @@
        "array":    test_array();
        "reset_cfg": test_reset_cfg();
        "reset_both": test_reset_both();
