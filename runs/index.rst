@@ -483,3 +483,15 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - -
      - -
+   * - `function-relu-second <function-relu-second.rst>`_
+     - cgra_tile, cgra_top
+     - release 1.1 bench with a tile on its own pins (shadow write at a group
+       copy) and reads of word 0x07; mutants 30 of 30 and 20 of 20 at both
+       levels
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
