@@ -495,3 +495,14 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - -
      - -
+   * - `release-relu-kept <release-relu-kept.rst>`_
+     - cgra_tile, cgra_top
+     - release bars on release 1.1's configurations, kept ECO build: make
+       release passes at both levels (29 and 32 passed)
+     - +21.7, +139.6
+     - 0
+     - +5.1, +4.7
+     - 0
+     - 0 outside the stock classes
+     - 32,441, 16,580
+     - 4,376, 2,576
