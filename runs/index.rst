@@ -506,3 +506,14 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 0 outside the stock classes
      - 32,441, 16,580
      - 4,376, 2,576
+   * - `drc-top-seed2 <drc-top-seed2.rst>`_
+     - cgra_top
+     - DRC deck on a second draw of 383 windows of the ECO top: no marker
+       outside the stock classes
+     - -
+     - -
+     - -
+     - -
+     - 0 outside the stock classes
+     - -
+     - -
