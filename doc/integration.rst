@@ -428,8 +428,10 @@ tile reads setup +21.7 ps at SS and hold +5.1 ps at FF; the top reads setup +139
 hold +7.1 ps at FF across the tile pins, and port-register skew 36.4 ps at SS.
 Flat timing of the ECO build reads setup +21.7 ps at SS and hold +4.7 ps at
 FF, and the register-file read ports +27.1 ps at worst (flat-timing-relu).
-Release 1.1 has not yet been built in one call of ``make signoff`` from a clean
-checkout. ``make release`` passed at both levels on the ECO build of those
+Release 1.1 has not yet been signed off from a clean checkout. That build
+runs in two calls of ``make signoff`` at one commit, of which the first has
+built the released tile, with views byte for byte those of release 1.0
+(signoff-relu-clean). ``make release`` passed at both levels on the ECO build of those
 runs (release-relu-kept). ``make handoff``
 collects release 1.1's views, and ``make handoff-1.0`` release 1.0's.
 

@@ -517,3 +517,15 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 0 outside the stock classes
      - -
      - -
+   * - `signoff-relu-clean <signoff-relu-clean.rst>`_
+     - cgra_tile, cgra_top
+     - make signoff on a clean clone of b809760, first of two calls: released
+       tile (views equal release 1.0's), top through 9_route, ECO tile through
+       11_final; no sign-off run yet
+     - +21.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 32,409
+     - 4,372
