@@ -519,13 +519,13 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
    * - `signoff-relu-clean <signoff-relu-clean.rst>`_
      - cgra_tile, cgra_top
-     - make signoff on a clean clone of b809760, first of two calls: released
-       tile (views equal release 1.0's), top through 9_route, ECO tile through
-       11_final; no sign-off run yet
-     - +21.9
+     - make signoff on a clean clone of b809760 in two calls (7 h 34 min):
+       both levels rebuilt, the ECO applied, SIGNOFF PASS cgra_tile_relu (28
+       passed) and cgra_top_relu (31 passed), every own check passes
+     - +21.7, +139.6
      - 0
-     - +5.1
+     - +5.1, +4.7
      - 0
-     - 0
-     - 32,409
-     - 4,372
+     - 0 outside the stock classes
+     - 32,441, 16,580
+     - 4,376, 2,576

@@ -95,11 +95,102 @@ signed off, its SPEF differs only in its ``*DATE`` line, and the reports of
 ``12_eco`` and ``11_final`` are the same (setup +21.7 ps at SS, hold +5.1 ps
 at FF).
 
-Not yet run
+Second call
 -----------
 
-The second call has to run the top's ``9_eco`` (2,911 s in
-signoff-clean-first) and final stages, the ECO tile's three views and its
-recording run, the top's ECO, the top's recording run and the own checks on
-the ECO build, about 2 h in all. No ``signoff`` run has been made on this
-build yet, so it gives no sign-off figure so far.
+The second call ran from 00:32 to 02:17 UTC the next day (1 h 45 min 43 s),
+in the same clone at the same commit, again with nothing else on the
+machine. It took up the top at ``9_eco`` and the ECO tile at its first view,
+and ended::
+
+  SIGNOFF PASS cgra_tile_relu: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS cgra_top_relu: 31 passed; not applicable: antenna, rebuilt, record
+  relu-checks: every own check passed on the ECO build
+  signoff: every level and own check passed
+
+.. list-table:: Second call, in the order make ran it
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Beside it
+   * - top ``9_eco``
+     - 2,914 s (2,911 s in signoff-clean-first)
+     - the ECO tile's views and its recording run
+   * - top ``10_final``, GDS and picture
+     - 86 s
+     -
+   * - ECO tile views ``12_abstract_ff``, ``_tt``, ``_ss``, one corner per
+       run
+     - 430, 409 and 377 s
+     - the top's ``9_eco``
+   * - synthesis of the patched RTL, for equivalence
+     - 30 s
+     - the top's ``9_eco``
+   * - ``signoff run signoff/cgra_tile_relu.toml --record``
+     - 27 min
+     - the top's ``9_eco``
+   * - ECO top ``9_eco``, ``10_final``, GDS and picture
+     - 69, 92, 16 and 8 s
+     -
+   * - ``signoff run signoff/cgra_top_relu.toml --record``
+     - 47 min (DRC 2,742 s of it)
+     - ``make relu-checks``, 52 min
+
+The results are the ones signoff-relu-first signed off on the kept build:
+
+- the ECO tile's LEF, model SDC and three Liberty views are byte for byte
+  those of the kept ECO build;
+- the released top's final netlist, LEF, DEF and SDC are byte for byte those
+  of the kept top and of release 1.0's clean build, and its SPEF differs
+  only in its ``*DATE`` line;
+- the ECO top's netlist, LEF, DEF, SDC and SPEF (but ``*DATE``) equal the
+  released top's, since the top's ECO finds nothing to repair on the new
+  views (top-relu-first);
+- the own checks' reports (flat timing, clock skew, Vt share) equal the
+  kept ECO build's but for the session times that the flat timing report
+  prints;
+- the two recording runs wrote 27 figures to ``runs/signoff.csv``, and the
+  file is unchanged.
+
+.. list-table:: Figures of this build
+   :header-rows: 1
+
+   * - Figure
+     - cgra_tile_relu
+     - cgra_top_relu
+   * - setup at SS
+     - +21.7 ps
+     - +139.6 ps
+   * - hold at FF
+     - +5.1 ps
+     - +4.7 ps
+   * - power at TT
+     - 4.32 mW
+     - 73.40 mW
+   * - cells after synthesis
+     - 25,294
+     - 9,979
+   * - throughput
+     - 64 MACs per cycle
+     - 64 MACs per cycle
+   * - RTL coverage, lines and branches
+     - 100% and 100%
+     - 99.2% and 97.7%
+   * - mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+The tile's recording run drew its mutants from the modules the ECO changes,
+as in signoff-relu-first, and caught all of them with the bench of this
+commit. The recording run of signoff-relu-first had caught 26 of 30 and 19 of
+20 with an earlier bench.
+
+The top's DRC ran the deck on 383 of the die's 1,911 windows, as ``signoff``
+draws them by default, and the rest of the die was not run through the deck
+in this build.
+
+Release 1.1 was thus built and signed off at both levels from a clean
+checkout of ``b809760`` in two calls of ``make signoff``, 7 h 34 min of wall
+time in all (5 h 48 min and 1 h 46 min), with every own check passing. The
+largest process took 13.3 GB of memory.
