@@ -428,12 +428,12 @@ tile reads setup +21.7 ps at SS and hold +5.1 ps at FF; the top reads setup +139
 hold +7.1 ps at FF across the tile pins, and port-register skew 36.4 ps at SS.
 Flat timing of the ECO build reads setup +21.7 ps at SS and hold +4.7 ps at
 FF, and the register-file read ports +27.1 ps at worst (flat-timing-relu).
-Release 1.1 has not yet been signed off from a clean checkout. That build
-runs in two calls of ``make signoff`` at one commit, of which the first has
-built the released tile, with views byte for byte those of release 1.0
-(signoff-relu-clean). ``make release`` passed at both levels on the ECO build of those
-runs (release-relu-kept). ``make handoff``
-collects release 1.1's views, and ``make handoff-1.0`` release 1.0's.
+A clean checkout of commit ``b809760`` then gave the same sign-off in two
+calls of ``make signoff`` at that commit, with views, netlists and DEFs byte
+for byte those of the first ECO build (signoff-relu-clean), and ``make
+release`` passed at both levels on that build (release-relu-clean). ``make
+handoff`` collects release 1.1's views, and ``make handoff-1.0`` release
+1.0's.
 
 Release 1.0's views: ``make signoff`` from a clean checkout gave
 SIGNOFF PASS at both levels and passed every own check, and ``make release``

@@ -529,3 +529,15 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 0 outside the stock classes
      - 32,441, 16,580
      - 4,376, 2,576
+   * - `release-relu-clean <release-relu-clean.rst>`_
+     - cgra_tile, cgra_top
+     - release bars on release 1.1's configurations, clean build of b809760:
+       make release passes at both levels (29 and 32 passed), make handoff
+       collects the views
+     - +21.7, +139.6
+     - 0
+     - +5.1, +4.7
+     - 0
+     - 0 outside the stock classes
+     - 32,441, 16,580
+     - 4,376, 2,576

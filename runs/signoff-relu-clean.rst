@@ -194,3 +194,6 @@ Release 1.1 was thus built and signed off at both levels from a clean
 checkout of ``b809760`` in two calls of ``make signoff``, 7 h 34 min of wall
 time in all (5 h 48 min and 1 h 46 min), with every own check passing. The
 largest process took 13.3 GB of memory.
+
+``make release`` and ``make handoff`` then ran on this build
+(release-relu-clean).
