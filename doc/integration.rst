@@ -55,11 +55,9 @@ the south-west corner. The notch is its north-east corner from
 box the notch holds a placement blockage and an obstruction on every routing
 and cut layer, and no cell or wire of the block.
 
-Note that the LEF gives the whole bounding box as the macro's size and
-obstructs every layer over it, the notch included. A placer that honors the
-LEF will not put the buffer partition into the notch, so the SoC floorplan
-must treat the notch as free by hand until the LEF carries the L (see Open
-items).
+The LEF gives the bounding box as the macro's size. Its obstructions cover
+only the L, so the notch is free for the buffer partition, and its supply pins
+carry the M9 straps where the bumps are to land.
 
 Tiles sit on a pitch of 96.660 x 97.200 um, all R0, with channels of 11.988 um
 between columns and 10.800 um between rows. Routing uses M2 to M7. M8 and M9
@@ -343,6 +341,10 @@ interface*, Register port). The block's SDC bounds every path between the
 clocks to one core_clk period, without clock latency and without a hold check.
 SoC timing must keep those exceptions and must not time the clocks as related.
 
+core_clk's period must be at least 1.176 ns and at most half of cfg_clk's, and
+cfg_clk's period at least 4.0 ns. The register port's behaviour around each
+reset holds only in that range (*Medlar-CGRA plan*, Resets).
+
 Resets
 ------
 
@@ -490,9 +492,3 @@ An SoC that signs these checks with the views should add that much hold or
 setup uncertainty on paths from the tile's link outputs. The top has 20.2 ps
 of hold at SS and 302 ps of setup at FF, and flat slack is positive in all
 four cases.
-
-As to the views themselves:
-
-- The top's LEF gives its size as the bounding box of the L. Its obstructions
-  cover only the L, so the notch is free, and its supply pins carry the M9
-  straps where the bumps are to land.

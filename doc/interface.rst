@@ -345,7 +345,9 @@ In each step a link input register loads its valid bit from
 register does the same from its selected operand. A bubble is therefore passed
 on as a bubble. A word leaving tile A's link output register in cycle n is in
 tile B's link input register in cycle n+1, and B can forward it from its own
-link output register in cycle n+2: a hop takes two cycles.
+link output register in cycle n+2: a hop takes two cycles. A link input on
+the grid's edge that has neither a neighbor nor an adapter carries no valid
+word.
 
 ALUs
 ~~~~
@@ -514,7 +516,7 @@ count 0; an access at that same edge uses the old pointer.
      - idle; read valid and write valid load 0
    * - 1
      - read: the read data register loads the word at the pointer, with valid
-       1, and the generator advances
+       1, and the generator advances; write valid loads 0
    * - 2
      - write: the write register takes the operand's valid bit, and takes data
        and pointer when the operand is valid, and the generator advances only
@@ -685,7 +687,8 @@ Address map
 ~~~~~~~~~~~
 
 csr_addr is a word address. Reads of addresses that the table does not name
-return 0; writes to them are acknowledged and ignored.
+return 0; writes to them are acknowledged and ignored. Bits that a register
+does not name read 0, and a read of COMMIT returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -706,7 +709,8 @@ return 0; writes to them are acknowledged and ignored.
    * - 0x0002
      - STATUS
      - RO and W1C
-     - COMMIT 0 (RO); RUNNING 1 (RO, a context has been swapped in);
+     - COMMIT 0 (RO); RUNNING 1 (RO, set by the first swap after a core
+       reset and held until the next core reset);
        ERR_WRITE 8 (W1C); ERR_COMMIT 9 (W1C)
    * - 0x0003
      - COMMIT
@@ -848,16 +852,22 @@ Each outbound stream takes two link outputs, lane a and lane b:
 The adapter's input registers take the link words in each step, as a tile's
 link input registers do. In each step the valid words in its input registers,
 lane a first, are packed into the next free words of the beat being built,
-lowest word first. A full beat enters a FIFO of D_OUT = 8 beats. tvalid is high
-when the FIFO holds a beat and the core domain is not in reset.
+lowest word first. A beat that a step fills or closes enters a FIFO of
+D_OUT = 8 beats at the end of that step. tvalid is high when the FIFO holds a
+beat and the core domain is not in reset.
 
 With OUTk_WORDS = C of 4 or more, the C-th word of each packet closes its
 beat: the beat's unused words are 0, tlast is 1, and the next word starts a new
 packet and beat. A packet whose count has reached OUTk_WORDS closes at its next
 word, so lowering OUTk_WORDS in mid-packet closes the packet. C of 1 to 3 acts as 4, because packets shorter than a beat
-would close a padded beat for every word. With C = 0, tlast is always 0. A
-disabled stream drops new words, keeps its partly built beat and packet count,
-and goes on offering the beats in its FIFO.
+would close a padded beat for every word. With C = 0, tlast is always 0 and
+each packed word leaves the packet count at 0. The count changes only when a
+word is packed, so a change of OUTk_WORDS leaves it as it is until the next
+word.
+
+A word is dropped when its packing step finds the stream disabled, as
+registered at the adapter's edge. A disabled stream keeps its partly built beat
+and packet count, and goes on offering the beats in its FIFO.
 
 The stream reports that it can accept when it is disabled or at least
 W_OUT = 6 of its D_OUT beats are free. Over the loop of W_IN (six steps) at most
@@ -869,6 +879,10 @@ register write reaches them one cycle after the register changes.
 
 Clocks and resets
 -----------------
+
+core_clk's period must be at least 1.176 ns and at most half of cfg_clk's, and
+cfg_clk's period at least 4.0 ns. The register port's behaviour around each
+reset, as given below, holds only in that range (*Medlar-CGRA plan*, Resets).
 
 core_rst_n and cfg_rst_n may change at any time. Each passes a two-flop
 synchronizer in its own clock domain for both its assertion and its release,
@@ -890,6 +904,9 @@ in the same cycle.
   and tvalid is low in each cycle of that time, so no beat transfers at the
   third edge after core_rst_n falls or later. A beat can transfer at the first
   two edges, and is then cleared with its FIFO.
+- Words that the tiles write into the data memories and the register files
+  after core_rst_n falls may or may not be written. Every other word in them is
+  kept.
 - csr_ack is low in each cfg_clk cycle that begins at or after the fourth
   rising edge of cfg_clk after core_rst_n falls, until the core domain has left
   reset. A request that the core reset meets before its acknowledge is not
@@ -920,18 +937,28 @@ cfg_rst_n resets the cfg side of the register port alone; the array keeps
 running.
 
 - The cfg side is in reset from the second rising edge of cfg_clk after
-  cfg_rst_n falls. csr_ack is a register that the reset clears at the next
-  edge, so csr_ack is low in each cycle that begins at or after the third
-  rising edge of cfg_clk after cfg_rst_n falls, until the reset ends. An
-  acknowledge that is already due in the cycle that begins at the second edge
-  is still given, and that request is complete.
+  cfg_rst_n falls until the second rising edge after it rises. csr_ack is a
+  register that the reset clears at the next edge, so csr_ack is low in each
+  cycle that begins at or after the third rising edge of cfg_clk after
+  cfg_rst_n falls, until the reset ends. An acknowledge that is already due in
+  the cycle that begins at the second edge is still given, and that request is
+  complete.
 - Any other request that the reset meets may or may not have been carried out
-  in the core domain; either outcome is allowed, and it is not acknowledged. After the
-  reset the cfg side takes no request until the core's acknowledge flag is low,
-  so the handshake cannot pair a new request with an old acknowledge.
+  in the core domain, and it is not acknowledged. Either outcome is allowed.
 - Out of its own reset the cfg side takes the core as in reset until its
-  synchronizer has seen otherwise, two cfg_clk cycles after the reset ends, and
-  takes its first request then.
+  synchronizer has seen otherwise, two cfg_clk cycles after the reset ends. Its
+  acknowledge synchronizer is held at 0 through the reset and those two cycles.
+  With the core out of reset, a request held then is taken in the cycle that
+  begins at the fourth rising edge of cfg_clk after cfg_rst_n rises, whatever
+  the core's acknowledge flag is.
+- The reset lowers the cfg side's request flag at the third rising edge of
+  cfg_clk after cfg_rst_n falls, and the core lowers its acknowledge flag by
+  the third rising edge of core_clk after that. The acknowledge synchronizer
+  samples the flag again at the fifth rising edge of cfg_clk after cfg_rst_n
+  rises or later, at least six cfg_clk cycles after the request flag fell. In
+  the clock range above three core_clk cycles are at most one and a half
+  cfg_clk cycles, so the handshake cannot pair a new request with an old
+  acknowledge.
 - The minimum length of cfg_rst_n low is 4 cycles of cfg_clk.
 
 Collisions and ordering

@@ -305,15 +305,41 @@ The core reset, counted in core_clk cycles:
 
 That is 8 core_clk cycles. The core reset must also reach the cfg side, which
 holds csr_ack low and clears its acknowledge synchronizer while it sees the
-core in reset. In cfg_clk cycles this takes 1 for the first sampling edge, 2
-through the cfg side's synchronizer and 1 to clear the acknowledge
-synchronizer, 4 cycles in all. The core reset must meet both counts. At the
-nominal clocks the cfg count governs, at 16 ns.
+core in reset. It passes two synchronizers in series, u_core_reset_sync in
+core_clk and then u_sync_core_reset in cfg_clk. u_core_reset_sync raises the
+core reset at the second core_clk edge after core_rst_n falls, at most two
+core_clk periods after the fall. The second cfg_clk edge after the fall comes
+more than one cfg_clk period after it. The core reset is therefore up before
+that edge when two core_clk periods are at most one cfg_clk period, so we
+require core_clk's period to be at most half of cfg_clk's. In cfg_clk cycles
+the count is then:
+
+- 1 for the first sampling edge, which may come before the core reset is up
+- 2 through u_sync_core_reset
+- 1 in which csr_ack and the acknowledge synchronizer load 0
+
+That is 4 cfg_clk cycles, and csr_ack is low from the fourth cfg_clk edge after
+core_rst_n falls. With a slower core_clk the core reset can miss the second
+cfg_clk edge as well, and csr_ack would fall a cycle later. The core reset must
+meet both counts. With that ratio 8 core_clk periods are at most 4 cfg_clk
+periods, so the cfg count governs, at 16 ns at the nominal clocks.
 
 The register port reset stays in the cfg domain and takes 1 + 2 + 1 = 4
 cfg_clk cycles, with the last cycle for the cfg side's registers to load. It
-covers the crossing without reaching the core, since the cfg side takes no
-request after its reset until the core's acknowledge flag has fallen.
+covers the crossing without reaching the core. The reset lowers the request
+flag at the third cfg_clk edge after cfg_rst_n falls, and holds the
+acknowledge synchronizer at 0. Out of the reset, u_sync_core_reset starts from
+its reset value, which takes the core as in reset, and keeps the acknowledge
+synchronizer at 0 for two more cycles. A request is then taken in the cycle
+that begins at the fourth cfg_clk edge after cfg_rst_n rises, whatever the
+core's acknowledge flag is, and the request flag rises at the fifth edge,
+where the acknowledge synchronizer samples the core's flag for the first time.
+That edge comes at least six cfg_clk cycles after the request flag fell,
+exactly six with a reset of the minimum length. The core lowers its
+acknowledge flag by the third core_clk edge after the request flag falls (two
+through u_sync_request and one into the flag register). This is safe while
+three core_clk periods are shorter than six cfg_clk periods. With the ratio
+above they are at most one and a half cfg_clk periods.
 
 The core reset also holds the stall high at stage 0 until it has passed all P
 stages after its release, so every tile and adapter leaves reset stalled.
