@@ -21,11 +21,12 @@ check-scan-tile: $(TILE_DIR)/11_final.odb
 	scripts/scan_shift_tile.sh $(TILE_DIR)/11_final.odb $(TILE_DIR)/reports/7_stitch.rpt build/checks/scan_shift_tile
 
 # SIGN-OFF
-# Release 1.1 is release 1.0's layout with the RELU ECO at both levels, so make signoff
-# builds the released tile and then, side by side, the released top and the ECO tile,
-# whose sign-off run follows it. The top's ECO then times the released top on the ECO
-# tile's views. The top's run waits for the tile's, since its levels check reads the
-# tile's report, and the own checks on the ECO build run beside it. Each sign-off run
+# Release 1.1 is release 1.0's tile with the RELU ECO, and a new run of the top on the
+# repaired top RTL. make signoff builds the released tile and then, side by side, the
+# top's new run on the released tile's views and the ECO tile, whose sign-off run
+# follows it. The top's ECO then times the new top on the ECO tile's views. The top's
+# run waits for the tile's, since its levels check reads the tile's report, and the own
+# checks on the ECO build run beside it. Each sign-off run
 # and each own check runs even when an earlier one fails, and the target fails at the
 # end if any did. The ECO tile's routing stages take cores 0 to 7, away from the top's
 # routing.
@@ -36,11 +37,11 @@ signoff:
 	$(MAKE) --no-print-directory tile
 	@mkdir -p build/signoff_logs
 	@failed=""; \
-	echo "signoff: ECO tile and cgra_tile_relu, beside the released top's build"; \
+	echo "signoff: ECO tile and cgra_tile_relu, beside the top's build"; \
 	( $(MAKE) --no-print-directory relu-tile $(RELU_SIGNOFF_CPUS) > build/signoff_logs/relu_tile.log 2>&1 && \
 	  signoff run signoff/cgra_tile_relu.toml --record --out build/signoff/cgra_tile_relu \
 	  > build/signoff_logs/cgra_tile_relu.log 2>&1 ) & tile_run=$$!; \
-	$(MAKE) --no-print-directory top || failed="$$failed top-build"; \
+	$(MAKE) --no-print-directory relu-top-base || failed="$$failed top-build"; \
 	wait $$tile_run || failed="$$failed relu-tile"; \
 	tail -1 build/signoff_logs/cgra_tile_relu.log; \
 	tail -1 build/signoff_logs/cgra_tile_relu.log | grep -q "SIGNOFF PASS" || failed="$$failed cgra_tile_relu"; \

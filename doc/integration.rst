@@ -212,6 +212,11 @@ It may expect:
   reset
 - the buffering of *Medlar-CGRA plan*, Stream buffers: with D_IN = 4 beats, a
   freed beat slot may take up to six cycles to refill without a stall
+- a stall, not a lost word, when it pauses between packets: a lane that has
+  reached its packet's end holds the next swap until it has six words of its
+  next packet or that packet's tlast beat, and one whose next packet never
+  comes holds the swap until software disables the lane (*Medlar-CGRA
+  interface*, Inbound adapters)
 
 The control fabric's side of the register port is alike: its inputs are
 registered at the south edge in the cfg side of the port, and csr_ack and

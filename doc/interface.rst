@@ -772,8 +772,9 @@ The sequencer's output registers carry stall and swap (stage 0). A cycle with
 stage-0 stall low is a step of the array, P cycles later at every tile and
 adapter. After reset no context is running, and the first commit starts one.
 A context of length L occupies L steps: its swap step and L-1 more. In the step
-after the last, the next context's swap step follows if COMMIT is set;
-otherwise the sequencer stalls until it is. The swap step takes CTX_LENGTH as
+after the last, the next context's swap step follows if COMMIT is set and
+every inbound lane reports that it is ready for a swap (Inbound adapters);
+otherwise the sequencer stalls until both hold. The swap step takes CTX_LENGTH as
 the new context's length.
 
 COMMIT clears at the end of the (P + 64)-th step after the swap step, when every
@@ -784,8 +785,9 @@ commit reaches its tile before the swap.
 Stage-0 stall is high in the next cycle when any of these holds in this cycle:
 the core domain is in reset; HALT is set; an enabled inbound lane reports that
 it cannot deliver; an enabled outbound stream reports that it cannot accept;
-the active context has ended and COMMIT is clear. A disabled lane or stream
-always reports that it can go on. A swap is sent only in a step.
+the active context has ended and COMMIT is clear, or an enabled inbound lane
+reports that it is not ready for a swap. A disabled lane or stream always
+reports that it can go on. A swap is sent only in a step.
 The stall is high during the core reset and until the reset has passed every
 distribution stage, so every tile and adapter starts stalled.
 
@@ -817,9 +819,19 @@ word is buffered, the lane is disabled, or the lane is drained.
 
 The lane reports that it can deliver (a register, for the sequencer) when it is
 disabled, drained, holds a beat with tlast, or holds at least W_IN = P + 3 = 6
-words. W_IN covers the steps that pass while a report travels: one cycle into
-the report register, one into the sequencer's stall, P stages back to the
-adapter, and the step in which the count was read.
+words.
+W_IN covers the steps that pass while a report travels: one cycle into the
+report register, one into the sequencer's stall, P stages back to the adapter,
+and the step in which the count was read. A report loaded in cycle t decides
+the step in cycle t + P + 2.
+
+A disabled lane reports without reading its count, so the steps of the first
+P + 2 = 5 cycles after its enable reaches the adapter's edge were decided by
+reports of the disabled lane. The lane therefore delivers only in a step in
+which its edge register holds the enable and held it P + 2 cycles before, and
+delivers bubbles in the other steps. After an enable it delivers from its FIFO
+from the fifth cycle after the edge register takes it. tready rises with the
+enable itself, so beats are buffered meanwhile.
 
 After it delivers the last word of a beat with tlast, the lane is *drained*:
 it delivers bubbles, and still accepts beats while the FIFO has room, until the
@@ -827,6 +839,20 @@ adapter sees the next swap step. In that swap step the lane delivers from its
 FIFO again, so the first word of the next packet belongs to the new context. A
 tlast word delivered in a swap step leaves the lane drained until the following
 swap.
+
+Because the reports loaded before a swap decide the first steps after it, the
+lane also reports whether it is ready for a swap (two more registers, for the
+sequencer). It is ready when it is disabled, when it is neither drained nor
+holds a beat with tlast, or when the beats that follow its first tlast beat
+(every beat it holds, once drained) make up W_IN words or include a tlast
+beat. When the sequencer has stalled the P + 2 = 5 steps that come before the
+swap step, no step can end the lane's packet before the swap, and the lane is
+then also ready when it is not drained, or holds a beat with tlast or at least
+W_IN words. At the end of a context the sequencer waits, stalled, until every
+lane is ready, so the next context never receives a bubble that its lane did
+not send. A source that sends the next packet late only delays the swap.
+Inside a context a drained lane never stalls the array, and a drained lane
+whose next packet never comes holds the swap until the lane is disabled.
 
 A disabled lane delivers bubbles and holds tready low, and keeps its FIFO
 contents and its place within the oldest beat.
@@ -865,9 +891,14 @@ each packed word leaves the packet count at 0. The count changes only when a
 word is packed, so a change of OUTk_WORDS leaves it as it is until the next
 word.
 
-A word is dropped when its packing step finds the stream disabled, as
-registered at the adapter's edge. A disabled stream keeps its partly built beat
-and packet count, and goes on offering the beats in its FIFO.
+A word is dropped when its packing step finds the stream disabled at the
+adapter's edge, now or P + 2 = 5 cycles before. A disabled stream reports
+without reading its count, and the steps of the first five cycles after the
+enable were decided by its reports, so packing starts in the fifth cycle after
+the edge register takes the enable, the first step that a report of the
+enabled stream decides. Every word packed after that leaves the stream in order. A
+disabled stream keeps its partly built beat and packet count, and goes on
+offering the beats in its FIFO.
 
 The stream reports that it can accept when it is disabled or at least
 W_OUT = 6 of its D_OUT beats are free. Over the loop of W_IN (six steps) at most
@@ -912,12 +943,11 @@ in the same cycle.
   reset. A request that the core reset meets before its acknowledge is not
   acknowledged; it is carried out after the reset, if the requester still holds
   it. Its effect, if the core had already acted on it, is cleared by the reset.
-- A read that is still acknowledged after core_rst_n falls returns the core
-  side's held read data as the cfg side takes it. The core reset clears that
-  data to 0 at its first core_clk edge, the third rising edge after core_rst_n
-  falls, so such a read returns 0 when the cfg side takes the data after that
-  edge, whatever the register holds. csr_rdata changes only with csr_ack, also
-  while the core is in reset.
+- A read that is still acknowledged after core_rst_n falls returns the data
+  that the core side loaded when it acted on the read. The core reset leaves
+  that register alone, and it loads only when the core acts on a request, so
+  it is stable whenever the cfg side can take it. csr_rdata changes only with
+  csr_ack, also while the core is in reset.
 - Each edge count above is one edge later when the first sample of a
   synchronizer is lost to metastability. Simulation has no metastability, so a
   testbench sees the counts as written.

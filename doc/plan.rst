@@ -268,6 +268,31 @@ hold two beats before the report drops. At the workload's one word a step per
 stream a beat leaves every four cycles, so the report stays high while the
 downstream side takes one beat in four cycles or faster.
 
+The loop above holds only while every report reads the count. A disabled lane
+or stream reports that it can go on without reading it, so when its enable
+reaches the adapter's edge register in cycle n, the steps of cycles n to
+n + 4 were decided by reports loaded before n. The adapter therefore delivers
+or packs only in a step whose report was loaded with the enable set: it keeps
+its enable for ``P + 2 = 5`` cycles, acts only when the enable is set now and
+was set five cycles before, and so starts in cycle n + 5. The register port
+can't clear and set an enable within five core_clk cycles, so checking the two
+ends is enough. In the
+cycles between, an inbound lane delivers bubbles and an outbound stream drops
+its words, exactly as while disabled. A lane at a packet end waits for the next swap step, and the
+reports loaded before that step decide the first steps after it, when the lane
+delivers the next packet. Its delivery report cannot cover them, since it must
+not stall the array inside a context while the lane waits. So the lane gives a
+second report, on the beats after its first tlast beat, and the sequencer takes
+the swap only when every lane holds W_IN words of the next packet or its
+tlast beat. The report of cycle t decides the swap step t + 5 and the lane
+needs words for the six steps t + 5 to t + 10, W_IN as above. A lane that
+holds a whole packet while the array waits for COMMIT would never pass that
+test, since no step can deliver its words, so a third report judges the lane
+as it stands: when the sequencer's five stage-0 decisions that reach the
+adapters as steps t to t + 4 were all stalls, the lane at the swap is where it
+was in cycle t, and only a drained lane needs the next packet's words. A
+source that sends the next packet late costs a stall at the context's end.
+
 Context length
 --------------
 

@@ -7,9 +7,10 @@ RELU_TOP_FINAL   := $(RELU_TOP_DIR)/10_final
 RELU_TILE_REPORT := $(RELU_TILE_DIR)/reports/12_eco_stitch.rpt
 RELU_TILE_VIEW   := $(RELU_TILE_DIR)/abstract/cgra_tile
 
-# The ECO splices flops into the tile's chains only, so the top's own chain report from
-# its scan placement still gives the top's part of every chain.
-RELU_TOP_REPORT  := $(TOP_DIR)/reports/6_place_scan.rpt
+# The ECO splices flops into the tile's chains only, so the chain report of the top's
+# own scan placement, in its new run on the patched RTL, gives the top's part of every
+# chain.
+RELU_TOP_REPORT  := $(RELU_BASE_DIR)/reports/6_place_scan.rpt
 
 # The ECO starts from the released routed tile and has no floorplan database of its own,
 # so check_floorplan.tcl reads the starting utilization from the released 5_scan.odb.

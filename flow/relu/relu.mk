@@ -3,13 +3,14 @@ RELU_SRC      := $(RELU_DIR)/src
 RELU_STAMPS   := $(RELU_DIR)/stamps
 RELU_TILE_DIR := $(RELU_DIR)/cgra_tile
 RELU_TOP_DIR  := $(RELU_DIR)/cgra_top
-RELU_PATCHES  := $(sort $(wildcard eco/relu_*.patch))
+RELU_PATCHES  := eco/relu_rtl.patch eco/relu_bench.patch eco/fix_rtl.patch eco/fix_bench.patch
 RELU_COPIED   := $(sort $(wildcard rtl/*/*.sv model/*.sv tb/*.sv))
 RELU_TILE_RTL := $(patsubst %,$(RELU_SRC)/%,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv)))
 
 # PATCHED SOURCES
-# The released RTL, model and testbench are copied and the ECO's patches applied to the
-# copy, so that rtl/ stays as released.
+# The released RTL, model and testbench are copied and the patches applied to the copy,
+# so that rtl/ stays as released: the RELU change first, then the repairs of the top's
+# stream adapters, sequencer and register port.
 $(RELU_STAMPS)/source.hash: FORCE
 	@$(STAMP) $@ $(RELU_COPIED) $(RELU_PATCHES)
 
@@ -120,12 +121,24 @@ relu-tile-eco: $(RELU_TILE_DIR)/12_eco.odb
 relu-tile-final: $(RELU_TILE_DIR)/11_final.odb
 relu-tile: $(RELU_TILE_DIR)/11_final.gds $(RELU_TILE_DIR)/abstract/cgra_tile.lef $(RELU_TILE_DIR)/1_synth.v
 
-# TOP ECO
-# The released routed top is timed again on the ECO tile's views and repaired only
-# where they call for it. The released final stage then writes the top's views from
-# the result, and the GDS takes the ECO tile's.
+# TOP
+# The repairs change the top's RTL, so the top of release 1.1 is a new run of the
+# released top flow, unchanged, on the patched RTL and the released tile's views, in
+# its own folder. Its routed database is then timed again on the ECO tile's views and
+# repaired only where they call for it. The released final stage writes the top's
+# views from the result, and the GDS takes the ECO tile's.
+RELU_BASE_DIR := $(RELU_DIR)/cgra_top_base
+RELU_TOP_RTL  := $(patsubst %,$(RELU_SRC)/%,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)))
+
+.PHONY: relu-top-base relu-top-synth
+relu-top-base: $(RELU_SRC)/patched
+	@$(MAKE) --no-print-directory top-final TOP_DIR=$(RELU_BASE_DIR) TOP_RTL="$(RELU_TOP_RTL)"
+
+relu-top-synth: $(RELU_SRC)/patched
+	@$(MAKE) --no-print-directory top-synth TOP_DIR=$(RELU_BASE_DIR) TOP_RTL="$(RELU_TOP_RTL)"
+
 RELU_TILE_VIEWS := $(RELU_TILE_DIR)/abstract
-RELU_TOP_ENV := QT_QPA_PLATFORM=offscreen RESULT_DIR=$(RELU_TOP_DIR) START_DIR=$(TOP_DIR) \
+RELU_TOP_ENV := QT_QPA_PLATFORM=offscreen RESULT_DIR=$(RELU_TOP_DIR) START_DIR=$(RELU_BASE_DIR) \
   TILE_LEF=$(RELU_TILE_VIEWS)/cgra_tile.lef \
   TILE_LIB_SS=$(RELU_TILE_VIEWS)/cgra_tile_ss.lib TILE_LIB_FF=$(RELU_TILE_VIEWS)/cgra_tile_ff.lib
 
@@ -145,9 +158,9 @@ endef
 
 RELU_TOP_VIEWS_IN := $(RELU_TILE_VIEWS)/cgra_tile.lef $(foreach corner,ss tt ff,$(RELU_TILE_VIEWS)/cgra_tile_$(corner).lib)
 
-$(RELU_STAMPS)/top_9_eco.hash: FORCE $(TOP_DIR)/10_final.stamp $(RELU_STAMPS)/12_abstract.hash
+$(RELU_STAMPS)/top_9_eco.hash: FORCE relu-top-base $(RELU_STAMPS)/12_abstract.hash
 	@$(STAMP) $@ flow/relu/top_eco.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_BACKEND) flow/common/vt_swap.tcl \
-	  $(TOP_DIR)/10_final.stamp $(RELU_TOP_VIEWS_IN)
+	  $(RELU_BASE_DIR)/10_final.stamp $(RELU_TOP_VIEWS_IN)
 
 $(RELU_STAMPS)/top_10_final.hash: FORCE $(RELU_STAMPS)/top_9_eco.hash
 	@$(STAMP) $@ flow/top/10_final.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_BACKEND) $(RELU_STAMPS)/top_9_eco.hash
@@ -158,7 +171,7 @@ $(RELU_STAMPS)/top_10_gds.hash: FORCE $(RELU_STAMPS)/top_10_final.hash $(RELU_ST
 
 $(RELU_TOP_DIR)/9_eco.odb: private TOP_CPUS := $(ROUTE_CPUS)
 $(RELU_TOP_DIR)/9_eco.odb: private THREADS := $(ROUTE_THREADS)
-$(RELU_TOP_DIR)/9_eco.odb: $(RELU_STAMPS)/top_9_eco.hash | $(TOP_DIR)/10_final.odb $(RELU_TILE_VIEWS)/cgra_tile.lef
+$(RELU_TOP_DIR)/9_eco.odb: $(RELU_STAMPS)/top_9_eco.hash | relu-top-base $(RELU_TILE_VIEWS)/cgra_tile.lef
 	$(call relu_top_stage,9_eco,3h,$(OPENROAD) flow/relu/top_eco.tcl)
 
 $(RELU_TOP_DIR)/10_final.odb: $(RELU_STAMPS)/top_10_final.hash | $(RELU_TOP_DIR)/9_eco.odb
