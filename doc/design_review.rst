@@ -276,3 +276,58 @@ whose outcome already followed from the text are marked "holds".
      - low
      - "Apart from reset" added. See "Terms".
      - released ``+test=reset_core``
+
+Faults of release 1.1's top
+---------------------------
+
+Three faults were found in the released top by working legal input through it,
+after its sign-off. They are mended in the patches of release 1.1 (see
+"Context sequencer", "Inbound adapters", "Outbound adapters" and "Core
+reset").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CTRL = 0x130 with OUT0_WORDS = 5 and tready low fills axis_out0's FIFO
+       and stalls the array. CTRL = 0x030, then 0x130 again. The reports
+       loaded while the stream was disabled still decide five steps, whose
+       beats find the FIFO full and are dropped.
+     - serious
+     - Each adapter keeps its enable for P + 2 = 5 cycles, and packs or
+       delivers only when the enable is set now and was set five cycles
+       before, in the first step that a report of the enabled adapter
+       decides.
+     - ``+test=stall`` (stream enabled over 8 and over 7 held beats, every
+       beat against the model; lane enabled with four words, no bubble
+       between its words)
+   * - A lane's packet ends in the last step of a context, and the source
+       sends the next packet 24 to 63 cycles later. The lane is drained and
+       reports that it can deliver, so the reports decide the swap step and
+       five more, and the next context gets bubbles and every later sum is
+       shifted.
+     - serious
+     - Each lane also reports whether it is ready for a swap: the beats
+       after its first tlast beat hold W_IN words or a tlast beat, or, when
+       the five steps in flight were all stalled, it is not drained or holds
+       them. The sequencer swaps only when every lane is ready. Dropping the
+       drained term from the delivery report was tried and deadlocked a
+       drained lane with no next packet.
+     - ``+test=stall`` (next packet late at a swap, every result of the next
+       context against the model), ``+test=tlast``, ``links``,
+       ``collisions`` and ``arith`` (swaps with whole packets held)
+   * - A read is acknowledged at the core, and core_rst_n falls so that the
+       core reset clears the held read data within 1.2 ns of the cfg_clk edge
+       that loads csr_rdata. csr_rdata takes a word that is neither the
+       register's value nor 0, from flops that can be metastable.
+     - serious
+     - No reset clears the core side's read data, which loads only when a
+       request is acted on. An assertion in the core side checks that it
+       changes at no other edge.
+     - ``+test=reset_core`` (core_rst_n falling in each core_clk cycle of a
+       read, the read returning its data or 0 after the redo), and the
+       assertion in every run

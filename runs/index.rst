@@ -541,3 +541,14 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 0 outside the stock classes
      - 32,441, 16,580
      - 4,376, 2,576
+   * - `function-repairs-first <function-repairs-first.rst>`_
+     - cgra_top
+     - RTL and bench of the top's repairs (patched copy): twelve runs pass,
+       coverage 99.84% and 98.68%, mutants 30/30 and 20/20; no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
