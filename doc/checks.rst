@@ -72,7 +72,8 @@ The RELU ECO is checked by the same scripts on its own build, through
 reset check compiles the patched copy of the RTL. The tile's scan check reads
 the ECO stage's chain report (``reports/12_eco_stitch.rpt``), since the new
 flops lengthen chain 3. The top's scan check reads the ECO top with the ECO
-tile, and the top's own chain report, which the ECO does not change. Flat
+tile, and the chain report of the top's new run on the patched RTL
+(``build/relu/cgra_top_base``), which the ECO does not change. Flat
 timing and clock skew read the ECO top's netlist and SPEF and the ECO tile's
 netlist, SPEF and views. The floorplan checks read the final databases. The
 tile's starting utilization is read from the released tile's scan database,

@@ -10,12 +10,17 @@ registers and cycle behaviour are given in *Medlar-CGRA interface*, and the
 derivations behind the figures below in *Medlar-CGRA plan*.
 
 Release 1.1 adds the shifter's RELU field (*Medlar-CGRA interface*, "Shifter")
-as an ECO on release 1.0's routed tile, and the top is only timed again on the
-new tile's views. The pins, outline, LEF and floorplan of both levels are those of
-release 1.0, and so are the top's netlist and DEF. Figures of release 1.1 come
-from runs tile-relu-first and top-relu-first, and figures of release 1.0 from
-run signoff-clean-first, the clean ``make signoff`` that release 1.0 rests on,
-unless a row or paragraph names another run.
+as an ECO on release 1.0's routed tile. It also repairs the top's stream
+adapters, sequencer and register port (*Medlar-CGRA interface*, Context
+sequencer, Inbound adapters, Outbound adapters and Core reset), so its top is
+a new run of the released top flow on the patched RTL, timed on the new tile's
+views. The tile's pins, outline, LEF and floorplan are those of release 1.0,
+and the top is built by the same floorplan and pin scripts. Figures of release
+1.1 before the repairs come from runs tile-relu-first and top-relu-first, and
+figures of release 1.0 from run signoff-clean-first, the clean ``make
+signoff`` that release 1.0 rests on, unless a row or paragraph names another
+run. The repaired top has not been built yet, and no figure of it is given.
+Release 1.0 has the same faults of the top and is not for use.
 
 Views
 -----
@@ -429,8 +434,10 @@ only. There is no capture-mode SDC and no pattern set.
 Open items
 ----------
 
-Release 1.1's views give SIGNOFF PASS at both levels in their ECO
-configurations, and every own check passes on them (signoff-relu-first). The
+The views of release 1.1 with the top's repairs are not built or signed off
+yet. Before the repairs, release 1.1's views gave SIGNOFF PASS at both levels
+in their ECO configurations, and every own check passed on them
+(signoff-relu-first). The
 tile reads setup +21.7 ps at SS and hold +5.1 ps at FF; the top reads setup +139.6 ps at SS and hold +4.7 ps at FF on the new views,
 hold +7.1 ps at FF across the tile pins, and port-register skew 36.4 ps at SS.
 Flat timing of the ECO build reads setup +21.7 ps at SS and hold +4.7 ps at
