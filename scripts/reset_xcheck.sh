@@ -7,7 +7,9 @@ out=${1:-${CHECKS_DIR:-build/checks}/reset_xcheck}
 rtl=${2:-rtl}
 mkdir -p "$out"
 
-iverilog -g2012 -o "$out/xcheck.vvp" -s reset_xcheck_tb \
+# Icarus can't parse the RTL's concurrent assertions, which are simulation checks kept
+# out of synthesis, so the RTL is read as synthesis reads it.
+iverilog -g2012 -DSYNTHESIS -o "$out/xcheck.vvp" -s reset_xcheck_tb \
   tests/cases/icg_model.v "$rtl"/common/*.sv "$rtl"/tile/*.sv "$rtl"/top/*.sv tests/cases/reset_xcheck_tb.sv \
   > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; exit 1; }
 
