@@ -83,6 +83,11 @@ variables (``CHECKS_DIR``), so that the released targets write where they did.
 ``make relu-checks`` with a missing ECO database was seen to fail each check on
 its missing input.
 
+The reset check defines ``SYNTHESIS`` when it compiles, so that it simulates
+the logic that synthesis reads. Icarus can't parse the concurrent assertion
+that the repairs add on the register port's read data (a property with an
+implication), and that assertion is checked by the bench in Verilator.
+
 Scan shift
 ----------
 

@@ -331,3 +331,8 @@ reset").
      - ``+test=reset_core`` (core_rst_n falling in each core_clk cycle of a
        read, the read returning its data or 0 after the redo), and the
        assertion in every run
+
+The twelve bench runs, these cases among them, also pass on the synthesized
+and final netlists of the repaired top in its sign-off run
+(signoff-repairs-first), and the crossing check lists the 32 bits of the read
+data as qualified.

@@ -15,12 +15,12 @@ adapters, sequencer and register port (*Medlar-CGRA interface*, Context
 sequencer, Inbound adapters, Outbound adapters and Core reset), so its top is
 a new run of the released top flow on the patched RTL, timed on the new tile's
 views. The tile's pins, outline, LEF and floorplan are those of release 1.0,
-and the top is built by the same floorplan and pin scripts. Figures of release
-1.1 before the repairs come from runs tile-relu-first and top-relu-first, and
-figures of release 1.0 from run signoff-clean-first, the clean ``make
+and the top is built by the same floorplan and pin scripts, so its LEF is
+release 1.0's too. Figures of release 1.1 come from run signoff-repairs-first,
+the build that signs it off, and from tile-relu-first for the tile's ECO.
+Figures of release 1.0 come from run signoff-clean-first, the clean ``make
 signoff`` that release 1.0 rests on, unless a row or paragraph names another
-run. The repaired top has not been built yet, and no figure of it is given.
-Release 1.0 has the same faults of the top and is not for use.
+run. Release 1.0 has the same faults of the top and is not for use.
 
 Views
 -----
@@ -247,7 +247,7 @@ Static IR drop is held within 3% of the supply on each rail, from M9 down to
 the cells. The budget is split between the levels, because their drops add,
 with 1% in the tile and 2% in the top (7 mV and 14 mV at 0.70 V).
 
-.. list-table:: Static IR drop at TT, throughput workload
+.. list-table:: Static IR drop at TT, throughput workload (release 1.1: signoff-repairs-first)
    :header-rows: 1
 
    * - Level
@@ -255,24 +255,22 @@ with 1% in the tile and 2% in the top (7 mV and 14 mV at 0.70 V).
      - VDD
      - VSS
      - Supplies in the analysis
-     - Run
    * - cgra_tile
      - 1%
      - 0.19%
      - 0.18%
      - ideal at the tile's M6 pins
-     - signoff-clean-first
    * - cgra_top
      - 2%
-     - 1.57%
+     - 1.64%
      - 1.46%
-     - bumps on a 50 um grid of each supply on M9, tiles drawing 4.31 mW each
-     - signoff-clean-first
+     - bumps on a 50 um grid of each supply on M9, tiles drawing 4.32 mW each
 
 The top's figure counts the 16 tiles' current through the top's grid, each
 tile drawing the power of its own sign-off run, and takes its sources at the
 bumps that the SoC is to place, generated from the top's DEF on a 50 um grid
-of each supply. The sums are 1.76% on VDD and 1.65% on VSS, against 3%.
+of each supply. The sums are 1.82% on VDD and 1.64% on VSS, against 3%.
+Release 1.0's top read 1.57% and 1.46% (signoff-clean-first).
 
 Power at TT with the activity of the throughput workload (the ``workload``
 run of the testbench, core_clk at 1.176 ns):
@@ -281,17 +279,17 @@ run of the testbench, core_clk at 1.176 ns):
    :header-rows: 1
 
    * - Part
-     - Power
-     - Run
+     - Release 1.1 (signoff-repairs-first)
+     - Release 1.0 (signoff-clean-first)
    * - one tile
+     - 4.32 mW
      - 4.31 mW (leakage 0.07 mW, clock network 1.17 mW)
-     - signoff-clean-first
    * - the top's own cells
+     - 4.40 mW
      - 4.35 mW (leakage 0.03 mW, clock network 2.57 mW)
-     - signoff-clean-first
    * - array, 16 tiles and the top
+     - 73.46 mW
      - 73.37 mW
-     - signoff-clean-first
 
 The array's figure takes every tile at the power of the tile's own run, which
 drives one tile with its share of the workload.
@@ -434,20 +432,18 @@ only. There is no capture-mode SDC and no pattern set.
 Open items
 ----------
 
-The views of release 1.1 with the top's repairs are not built or signed off
-yet. Before the repairs, release 1.1's views gave SIGNOFF PASS at both levels
-in their ECO configurations, and every own check passed on them
-(signoff-relu-first). The
-tile reads setup +21.7 ps at SS and hold +5.1 ps at FF; the top reads setup +139.6 ps at SS and hold +4.7 ps at FF on the new views,
-hold +7.1 ps at FF across the tile pins, and port-register skew 36.4 ps at SS.
-Flat timing of the ECO build reads setup +21.7 ps at SS and hold +4.7 ps at
-FF, and the register-file read ports +27.1 ps at worst (flat-timing-relu).
-A clean checkout of commit ``b809760`` then gave the same sign-off in two
-calls of ``make signoff`` at that commit, with views, netlists and DEFs byte
-for byte those of the first ECO build (signoff-relu-clean), and ``make
-release`` passed at both levels on that build (release-relu-clean). ``make
-handoff`` collects release 1.1's views, and ``make handoff-1.0`` release
-1.0's.
+Release 1.1's views, with the top's repairs, gave SIGNOFF PASS at both
+levels in their ECO configurations, and every own check passed on them, in
+``make signoff`` from an empty build folder at commit ``f0301e0``
+(signoff-repairs-first). The tile reads setup +21.7 ps at SS and hold +5.1 ps
+at FF. The top reads setup +121.5 ps at SS and hold +4.9 ps at FF on the ECO
+tile's Liberty, hold +9.6 ps at FF across the tile pins, and port-register
+skew 27.4 ps at SS. Flat timing reads setup +21.7 ps at SS and hold +4.9 ps
+at FF, and the register-file read ports +27.1 ps at worst. The tile's views
+are byte for byte those of release 1.1 before the repairs, which were built
+and released from a fresh clone of commit ``b809760``
+(signoff-relu-clean, release-relu-clean). ``make handoff``
+collects release 1.1's views, and ``make handoff-1.0`` release 1.0's.
 
 Release 1.0's views: ``make signoff`` from a clean checkout gave
 SIGNOFF PASS at both levels and passed every own check, and ``make release``
@@ -476,8 +472,9 @@ hold arcs come from path searches in the tile under the SDC's own derates, as
 tables over clock and data transition, the FF view's clock-to-output arcs take
 the earliest arrival, each pin carries its range of loads, and setup arcs keep
 2.5 ps for the lumped clock pin. On the worst path of each class the views read
-0.7 to 2.9 ps worse than flat timing, in setup at SS and in hold at FF
-(flat-timing-relu). The TT view reads 0.7 to 2.5 ps worse than flat timing in
+0.7 to 2.8 ps worse than flat timing, in setup at SS and in hold at FF, on
+the top with the repairs (signoff-repairs-first; 0.7 to 2.9 ps on the top
+before them, flat-timing-relu). The TT view reads 0.7 to 2.5 ps worse than flat timing in
 setup at TT. Each view holds one clock-to-output arrival, the latest in the SS
 and TT views and the earliest in the FF view, so a view used for the other
 check is optimistic on paths that leave a tile through a link output (link
@@ -501,6 +498,7 @@ path of each class (tile-views-corners):
      - 1.1 to 1.3 ps pessimistic
 
 An SoC that signs these checks with the views should add that much hold or
-setup uncertainty on paths from the tile's link outputs. The top has 20.2 ps
-of hold at SS and 302 ps of setup at FF, and flat slack is positive in all
-four cases.
+setup uncertainty on paths from the tile's link outputs. Release 1.1's top
+has 21.8 ps of hold at SS and 295.3 ps of setup at FF (signoff-repairs-first),
+and flat slack of the top before the repairs was positive in all four cases
+(tile-views-corners).

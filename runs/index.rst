@@ -552,3 +552,16 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - -
      - -
+   * - `signoff-repairs-first <signoff-repairs-first.rst>`_
+     - cgra_tile, cgra_top
+     - make signoff with the top's repairs, empty build folder, calls at
+       4f12a72 to f0301e0: the top's new run on the patched RTL, SIGNOFF PASS
+       cgra_tile_relu (28 passed) and cgra_top_relu (31 passed), every own
+       check passes
+     - +21.7, +121.5
+     - 0
+     - +5.1, +4.9
+     - 0
+     - 0 outside the stock classes
+     - 32,441, 16,895
+     - 4,376, 2,618
