@@ -280,8 +280,9 @@ whose outcome already followed from the text are marked "holds".
 Faults of release 1.1's top
 ---------------------------
 
-Three faults were found in the released top by working legal input through it,
-after its sign-off. They are mended in the patches of release 1.1 (see
+Four faults were found in the released top by working legal input through it,
+after its sign-off, the fourth in the mend of the second. They are mended in
+the patches of release 1.1 (see
 "Context sequencer", "Inbound adapters", "Outbound adapters" and "Core
 reset").
 
@@ -311,12 +312,12 @@ reset").
        five more, and the next context gets bubbles and every later sum is
        shifted.
      - serious
-     - Each lane also reports whether it is ready for a swap: the beats
-       after its first tlast beat hold W_IN words or a tlast beat, or, when
-       the five steps in flight were all stalled, it is not drained or holds
-       them. The sequencer swaps only when every lane is ready. Dropping the
-       drained term from the delivery report was tried and deadlocked a
-       drained lane with no next packet.
+     - Each lane also reports on its readiness for a swap: whether the beats
+       after its first tlast beat hold W_IN words or a tlast beat, and the
+       words up to the end of its packet, which the sequencer compares with
+       the steps in flight (next row). The sequencer swaps only when every
+       lane is ready. Dropping the drained term from the delivery report was
+       tried and deadlocked a drained lane with no next packet.
      - ``+test=stall`` (next packet late at a swap, every result of the next
        context against the model), ``+test=tlast``, ``links``,
        ``collisions`` and ``arith`` (swaps with whole packets held)
@@ -332,7 +333,28 @@ reset").
        read, the read returning its data or 0 after the redo), and the
        assertion in every run
 
-The twelve bench runs, these cases among them, also pass on the synthesized
-and final netlists of the repaired top in its sign-off run
-(signoff-repairs-first), and the crossing check lists the 32 bits of the read
-data as qualified.
+   * - CTRL = 0x010. axis_in0 carries a packet of 1,384 words with three more
+       right behind it, tvalid high throughout. A context of 1,376 steps
+       starts with the packet's first word and the next context is committed
+       during it. In the cycles whose reports decide the swap, the lane holds
+       the last 13 to 15 words of the packet and no beat of the next one; it
+       reports that it is not ready, and the array stalls 5 cycles before the
+       swap (2 cycles with 1,216 words over 1,212 steps). Data is right.
+     - minor
+     - The lane reports the words up to the end of its first tlast beat, up to
+       six, and the sequencer counts how many of its five stage-0 decisions in
+       flight were steps. A lane that holds more words to its packet end than
+       that is still in its packet at the swap and is ready. This replaces
+       the earlier rule for a lane whose five steps in flight were all
+       stalled, which the count covers.
+     - ``+test=stall`` (both cases, with lane 0 alone and with its words
+       checked on axis_out0; overruns of 1 to 9 words with the next packet
+       right behind or late; HALT over a context's last steps so that 1 to 4
+       of the five steps are sent): the model counts the cycles in which an
+       ended context waits for a lane, required to be 0, and the design is
+       held to the model in every cycle
+
+The twelve bench runs pass on the patched RTL (function-swap-readiness). The
+earlier three repairs were laid out and signed off at both levels
+(signoff-repairs-first); the mend of the fourth fault is in the patches but
+its top has not been laid out yet.

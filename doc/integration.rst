@@ -18,6 +18,11 @@ views. The tile's pins, outline, LEF and floorplan are those of release 1.0,
 and the top is built by the same floorplan and pin scripts, so its LEF is
 release 1.0's too. Figures of release 1.1 come from run signoff-repairs-first,
 the build that signs it off, and from tile-relu-first for the tile's ECO.
+Release 1.1's patches now also mend a lane's readiness for a swap when its
+packet runs past its context (*Medlar-CGRA interface*, Inbound adapters). That
+mend changes the top's logic and not the tile's, and the top with it has not
+been laid out yet: every figure of the top here is that of the build before
+the mend (signoff-repairs-first).
 Figures of release 1.0 come from run signoff-clean-first, the clean ``make
 signoff`` that release 1.0 rests on, unless a row or paragraph names another
 run. Release 1.0 has the same faults of the top and is not for use.
@@ -217,11 +222,13 @@ It may expect:
   reset
 - the buffering of *Medlar-CGRA plan*, Stream buffers: with D_IN = 4 beats, a
   freed beat slot may take up to six cycles to refill without a stall
-- a stall, not a lost word, when it pauses between packets: a lane that has
-  reached its packet's end holds the next swap until it has six words of its
-  next packet or that packet's tlast beat, and one whose next packet never
-  comes holds the swap until software disables the lane (*Medlar-CGRA
-  interface*, Inbound adapters)
+- a stall, not a lost word, when it pauses between packets: a lane that
+  reaches its packet's end before a swap step holds that swap until it has six
+  words of its next packet or that packet's tlast beat, and one whose next
+  packet never comes holds the swap until software disables the lane. A lane
+  still inside its packet at the swap step, as when a packet runs a few words
+  past its context, never holds the swap (*Medlar-CGRA interface*, Inbound
+  adapters)
 
 The control fabric's side of the register port is alike: its inputs are
 registered at the south edge in the cfg side of the port, and csr_ack and
@@ -431,6 +438,11 @@ only. There is no capture-mode SDC and no pattern set.
 
 Open items
 ----------
+
+The top with the mend of the swap readiness has no layout and no sign-off run
+yet; its RTL passes the twelve bench runs, coverage and mutants
+(function-swap-readiness). ``make signoff``, ``make release`` and ``make
+handoff`` are still to be run on one build of it.
 
 Release 1.1's views, with the top's repairs, gave SIGNOFF PASS at both
 levels in their ECO configurations, and every own check passed on them, in

@@ -841,16 +841,23 @@ tlast word delivered in a swap step leaves the lane drained until the following
 swap.
 
 Because the reports loaded before a swap decide the first steps after it, the
-lane also reports whether it is ready for a swap (two more registers, for the
-sequencer). It is ready when it is disabled, when it is neither drained nor
-holds a beat with tlast, or when the beats that follow its first tlast beat
-(every beat it holds, once drained) make up W_IN words or include a tlast
-beat. When the sequencer has stalled the P + 2 = 5 steps that come before the
-swap step, no step can end the lane's packet before the swap, and the lane is
-then also ready when it is not drained, or holds a beat with tlast or at least
-W_IN words. At the end of a context the sequencer waits, stalled, until every
-lane is ready, so the next context never receives a bubble that its lane did
-not send. A source that sends the next packet late only delays the swap.
+lane also reports on its readiness for a swap (two more registers, for the
+sequencer). The first tells whether it is disabled, neither drained nor holding
+a beat with tlast, or holding, in the beats that follow its first tlast beat
+(every beat it holds, once drained), W_IN words or a tlast beat. The second
+gives, for a lane that is not drained and holds a beat with tlast, the words
+from its next word to the end of its first tlast beat, counted up to P + 3 = 6,
+and 0 otherwise. A report loaded in cycle t is read by the sequencer in
+t + 1 and decides the swap step in t + P + 2; the lane can deliver a word in
+each of the P + 2 = 5 steps that the sequencer sent in cycles t - P to t + 1,
+and no more. The lane is ready when the first report says so, or when the
+second exceeds the number of those five steps that were not stalled: the steps
+before the swap cannot then end its packet, so the lane is still in that packet
+at the swap and needs none of the next one until the following swap. At the end
+of a context the sequencer waits, stalled, until every lane is ready, so the
+next context never receives a bubble that its lane did not send. A source that
+sends the next packet late only delays the swap, and only when the lane reaches
+its packet end before the swap step.
 Inside a context a drained lane never stalls the array, and a drained lane
 whose next packet never comes holds the swap until the lane is disabled.
 

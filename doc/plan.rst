@@ -283,15 +283,21 @@ reports loaded before that step decide the first steps after it, when the lane
 delivers the next packet. Its delivery report cannot cover them, since it must
 not stall the array inside a context while the lane waits. So the lane gives a
 second report, on the beats after its first tlast beat, and the sequencer takes
-the swap only when every lane holds W_IN words of the next packet or its
-tlast beat. The report of cycle t decides the swap step t + 5 and the lane
-needs words for the six steps t + 5 to t + 10, W_IN as above. A lane that
-holds a whole packet while the array waits for COMMIT would never pass that
-test, since no step can deliver its words, so a third report judges the lane
-as it stands: when the sequencer's five stage-0 decisions that reach the
-adapters as steps t to t + 4 were all stalls, the lane at the swap is where it
-was in cycle t, and only a drained lane needs the next packet's words. A
-source that sends the next packet late costs a stall at the context's end.
+the swap only when every lane at its packet end holds W_IN words of the next
+packet or its tlast beat. The report of cycle t decides the swap step t + 5 and
+the lane needs words for the six steps t + 5 to t + 10, W_IN as above. A lane
+is at its packet end at the swap only if the steps t to t + 4 deliver every
+word up to the end of its first tlast beat, and each of those steps delivers
+one word at most. So a third report gives those words, up to six, and the
+sequencer counts the steps among its five stage-0 decisions that reach the
+adapters as steps t to t + 4: a lane that holds more words to its packet end
+than those steps is still in its packet at the swap and needs nothing of the
+next one. This covers a packet that runs a few words past its context with the
+next packet not yet behind it (the swap then goes in the step after the
+context's last, with no idle cycle) and a lane that holds a whole packet while
+the array waits for COMMIT (all five decisions stalled). A source that sends the
+next packet late costs a stall at the context's end only when the lane reaches
+its packet end before the swap step.
 
 Context length
 --------------

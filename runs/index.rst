@@ -565,3 +565,15 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 0 outside the stock classes
      - 32,441, 16,895
      - 4,376, 2,618
+   * - `function-swap-readiness <function-swap-readiness.rst>`_
+     - cgra_top
+     - RTL and bench of the swap-readiness mend (patched copy): twelve runs
+       pass, the new case fails on the repairs' RTL; coverage 99.84% and
+       98.69%, mutants 100%; no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -3,7 +3,8 @@ RELU_SRC      := $(RELU_DIR)/src
 RELU_STAMPS   := $(RELU_DIR)/stamps
 RELU_TILE_DIR := $(RELU_DIR)/cgra_tile
 RELU_TOP_DIR  := $(RELU_DIR)/cgra_top
-RELU_PATCHES  := eco/relu_rtl.patch eco/relu_bench.patch eco/fix_rtl.patch eco/fix_bench.patch
+RELU_PATCHES  := eco/relu_rtl.patch eco/relu_bench.patch eco/fix_rtl.patch eco/fix_bench.patch \
+                 eco/swap_rtl.patch eco/swap_bench.patch
 RELU_COPIED   := $(sort $(wildcard rtl/*/*.sv model/*.sv tb/*.sv))
 RELU_TILE_RTL := $(patsubst %,$(RELU_SRC)/%,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv)))
 
