@@ -86,10 +86,31 @@ Before and after
 
 On the mended RTL, top configuration (scratch, ``-j 8``): coverage passes,
 99.84% of lines and 98.69% of branches; mutants 100% and control mutants 100%
-(609 s). Lock and design pass on ``signoff/cgra_top_relu.toml``. On
-``signoff/cgra_tile_relu.toml`` (whose bench is the same), lock and design pass;
-its bench, coverage and mutants: see the end of this record. Gate-level
+(609 s). Lock and design pass on ``signoff/cgra_top_relu.toml``. In the
+clean-clone CI trial of commit ``391962c`` (the project's own configurations on
+``build/relu/src``), ``signoff/cgra_top_relu.toml`` passed lock, design,
+bench (16 items), coverage (99.84%, 98.69%) and mutants (100%, control 100%),
+and ``signoff/cgra_tile_relu.toml``, whose bench is the same, passed them too
+(coverage 100% and 100%, mutants 100%, control 100%). Gate-level
 simulation needs the laid-out top and was not run.
+
+A narrower rule, tried on a scratch copy of the mended RTL, takes a lane as
+ready only with six or more words to its packet end, or with any when all five
+steps in flight were stalls (the fault's own case and the earlier rule). The
+first three groups pass on it and the HALT group fails::
+
+  ERROR 20776.393 ns: axis_out0_tvalid: design 0, model 1
+  CHECK HALT before the end of a context whose packet runs on FAILED
+
+The bench runs took 40 to 41 s in all on the loaded machine, at the bench's
+40 s note (a note, not a failure).
+
+Synthesis of the top as CI runs it (``make relu-top-synth``, with the tile as
+a placeholder view) gives 10,676 cells, against 10,208 for the repairs' RTL at
+commit ``91aee74`` (+468, the words-to-end counts and registers of four lanes
+and the sequencer's step count and comparisons). The CI trial's early check of
+that netlist passed. The CI trial (clean clone, empty HOME, on 7 cores beside
+the clean build's tile) ended with rc 0 in 1,221 s.
 
 Not done here
 -------------
@@ -98,6 +119,3 @@ Not done here
   figure of release 1.1's top is still that of signoff-repairs-first.
 - A drained lane whose next packet never comes still holds every swap until
   it is disabled, with no flag; that is unchanged.
-- The mend was not tried in a design with the narrower rule (six or more words
-  with all five steps sent) to show that the HALT group fails it; the group's
-  count of swaps that went with one to four steps sent is what stands for it.
