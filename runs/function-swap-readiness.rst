@@ -102,6 +102,14 @@ first three groups pass on it and the HALT group fails::
   ERROR 20776.393 ns: axis_out0_tvalid: design 0, model 1
   CHECK HALT before the end of a context whose packet runs on FAILED
 
+A rule one word too lenient, in the design and the model alike (ready when
+the words to the packet end equal the steps sent), lets a lane end its packet
+before the swap step and feed the next context a bubble. The model then agrees
+with the design, and the result check of the workload contexts catches it in
+the case of the next packet late at a swap::
+
+  ERROR 4745.161 ns: axis_out0 result of tile (3,2) MAC 0 pixel 16: got fff4, expected 02d9
+
 The bench runs took 40 to 41 s in all on the loaded machine, at the bench's
 40 s note (a note, not a failure).
 
