@@ -40,16 +40,16 @@ cgra_top,synth_cells,9979
 cgra_top,timed_endpoints,16176
 cgra_top,wire_length_um,206835
 cgra_top_relu,bench_macs_per_cycle,64
-cgra_top_relu,cell_area_um2,2618.45
+cgra_top_relu,cell_area_um2,2657.92
 cgra_top_relu,core_area_um2,188377
 cgra_top_relu,die_area_um2,188795
 cgra_top_relu,excepted_endpoints,744
 cgra_top_relu,exceptions,12
-cgra_top_relu,hold_slack_ns,0.004936
+cgra_top_relu,hold_slack_ns,0.004158
 cgra_top_relu,max_delays_ns,11.176
 cgra_top_relu,period_ns,1.176
-cgra_top_relu,power_mw,73.4553
-cgra_top_relu,setup_slack_ns,0.121507
-cgra_top_relu,synth_cells,10192
-cgra_top_relu,timed_endpoints,16344
-cgra_top_relu,wire_length_um,210030
+cgra_top_relu,power_mw,73.4036
+cgra_top_relu,setup_slack_ns,0.099286
+cgra_top_relu,synth_cells,10660
+cgra_top_relu,timed_endpoints,16376
+cgra_top_relu,wire_length_um,211087
