@@ -355,6 +355,5 @@ reset").
        held to the model in every cycle
 
 The twelve bench runs pass on the patched RTL (function-swap-readiness). The
-earlier three repairs were laid out and signed off at both levels
-(signoff-repairs-first); the mend of the fourth fault is in the patches but
-its top has not been laid out yet.
+top with all four mends was laid out and signed off at both levels, with every
+own check passing (signoff-swap-clean).

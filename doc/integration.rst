@@ -16,13 +16,10 @@ sequencer, Inbound adapters, Outbound adapters and Core reset), so its top is
 a new run of the released top flow on the patched RTL, timed on the new tile's
 views. The tile's pins, outline, LEF and floorplan are those of release 1.0,
 and the top is built by the same floorplan and pin scripts, so its LEF is
-release 1.0's too. Figures of release 1.1 come from run signoff-repairs-first,
-the build that signs it off, and from tile-relu-first for the tile's ECO.
-Release 1.1's patches now also mend a lane's readiness for a swap when its
-packet runs past its context (*Medlar-CGRA interface*, Inbound adapters). That
-mend changes the top's logic and not the tile's, and the top with it has not
-been laid out yet: every figure of the top here is that of the build before
-the mend (signoff-repairs-first).
+release 1.0's too. Among the repairs is a lane's readiness for a swap when
+its packet runs past its context (*Medlar-CGRA interface*, Inbound adapters).
+Figures of release 1.1 come from run signoff-swap-clean, the build of commit
+``13267f0`` that signs it off, and from tile-relu-first for the tile's ECO.
 Figures of release 1.0 come from run signoff-clean-first, the clean ``make
 signoff`` that release 1.0 rests on, unless a row or paragraph names another
 run. Release 1.0 has the same faults of the top and is not for use.
@@ -44,8 +41,8 @@ that gives, for each file, what wrote it, its size and its SHA-256.
    * - cgra_top
      - GDS, LEF, netlist, SPEF, SDC for func and shift
 
-In release 1.1 the tile's GDS, netlist, SPEF and Liberty views and the top's
-GDS, which holds the new tile, are new. The tile's Liberty views are also
+In release 1.1 the tile's GDS, netlist, SPEF and Liberty views are new, and
+so are the top's GDS, netlist, SPEF and SDC. The top's LEF is release 1.0's. The tile's Liberty views are also
 written in a new way, so that no class of path across its pins reads better
 than flat timing (see "Open items").
 
@@ -254,7 +251,7 @@ Static IR drop is held within 3% of the supply on each rail, from M9 down to
 the cells. The budget is split between the levels, because their drops add,
 with 1% in the tile and 2% in the top (7 mV and 14 mV at 0.70 V).
 
-.. list-table:: Static IR drop at TT, throughput workload (release 1.1: signoff-repairs-first)
+.. list-table:: Static IR drop at TT, throughput workload (release 1.1: signoff-swap-clean)
    :header-rows: 1
 
    * - Level
@@ -269,14 +266,14 @@ with 1% in the tile and 2% in the top (7 mV and 14 mV at 0.70 V).
      - ideal at the tile's M6 pins
    * - cgra_top
      - 2%
-     - 1.64%
-     - 1.46%
+     - 1.66%
+     - 1.35%
      - bumps on a 50 um grid of each supply on M9, tiles drawing 4.32 mW each
 
 The top's figure counts the 16 tiles' current through the top's grid, each
 tile drawing the power of its own sign-off run, and takes its sources at the
 bumps that the SoC is to place, generated from the top's DEF on a 50 um grid
-of each supply. The sums are 1.82% on VDD and 1.64% on VSS, against 3%.
+of each supply. The sums are 1.85% on VDD and 1.54% on VSS, against 3%.
 Release 1.0's top read 1.57% and 1.46% (signoff-clean-first).
 
 Power at TT with the activity of the throughput workload (the ``workload``
@@ -286,16 +283,16 @@ run of the testbench, core_clk at 1.176 ns):
    :header-rows: 1
 
    * - Part
-     - Release 1.1 (signoff-repairs-first)
+     - Release 1.1 (signoff-swap-clean)
      - Release 1.0 (signoff-clean-first)
    * - one tile
      - 4.32 mW
      - 4.31 mW (leakage 0.07 mW, clock network 1.17 mW)
    * - the top's own cells
-     - 4.40 mW
+     - 4.35 mW
      - 4.35 mW (leakage 0.03 mW, clock network 2.57 mW)
    * - array, 16 tiles and the top
-     - 73.46 mW
+     - 73.40 mW
      - 73.37 mW
 
 The array's figure takes every tile at the power of the tile's own run, which
@@ -320,30 +317,30 @@ between the top and a tile sees the same skew as a hop between tiles.
      - FF (ps)
      - Run
    * - core_clk, mean over the top's 2,120 port registers
-     - 602.0
-     - 462.2
-     - 384.0
-     - signoff-clean-first
-   * - cfg_clk, mean over the top's 84 port registers
-     - 110.8
-     - 81.1
-     - 64.7
-     - signoff-clean-first
+     - 610.1
+     - 470.3
+     - 391.7
+     - signoff-swap-clean
+   * - cfg_clk, mean over the top's 86 port registers
+     - 107.6
+     - 79.0
+     - 63.2
+     - signoff-swap-clean
    * - core_clk, the 16 tile clock pins
-     - 383.9 to 421.7
+     - 365.0 to 427.7
      -
      -
-     - ``make check-clock-skew`` in signoff-clean-first
+     - ``make relu-check-clock-skew`` in signoff-swap-clean
    * - core_clk, the top's own registers
-     - 610.6 to 684.5
+     - 620.1 to 687.9
      -
      -
-     - ``make check-clock-skew`` in signoff-clean-first
+     - ``make relu-check-clock-skew`` in signoff-swap-clean
    * - core_clk, every tile register, flat
-     - 585.2 to 739.9
+     - 567.1 to 745.8
      -
      -
-     - ``make check-clock-skew`` in signoff-clean-first
+     - ``make relu-check-clock-skew`` in signoff-swap-clean
 
 The sign-off means are taken midway between the early and late arrival at each
 register, and the port budgets count from them. The ``check-clock-skew`` rows
@@ -404,7 +401,7 @@ through the four chains of two neighboring tiles and the top's flops nearest
 them. Chain 8 holds the cfg_clk flops of the register port. Each tile chain
 ends in a lockup latch that is transparent while the clock is low.
 
-.. list-table:: Scan chains (``make check-scan-top`` in signoff-clean-first)
+.. list-table:: Scan chains (``make relu-check-scan-top`` in signoff-swap-clean)
    :header-rows: 1
 
    * - Chain
@@ -415,12 +412,12 @@ ends in a lockup latch that is transparent while the clock is low.
    * - c = 0 to 6
      - core_clk
      - 2c and 2c + 1
-     - 6,968 each
+     - 6,980 each
      - true
    * - 7
      - core_clk
      - 14 and 15, at (0,4) and (1,4)
-     - 6,961
+     - 6,975
      - inverted
    * - 8
      - cfg_clk
@@ -439,23 +436,17 @@ only. There is no capture-mode SDC and no pattern set.
 Open items
 ----------
 
-The top with the mend of the swap readiness has no layout and no sign-off run
-yet; its RTL passes the twelve bench runs, coverage and mutants
-(function-swap-readiness). ``make signoff``, ``make release`` and ``make
-handoff`` are still to be run on one build of it.
-
-Release 1.1's views, with the top's repairs, gave SIGNOFF PASS at both
-levels in their ECO configurations, and every own check passed on them, in
-``make signoff`` from an empty build folder at commit ``f0301e0``
-(signoff-repairs-first). The tile reads setup +21.7 ps at SS and hold +5.1 ps
-at FF. The top reads setup +121.5 ps at SS and hold +4.9 ps at FF on the ECO
-tile's Liberty, hold +9.6 ps at FF across the tile pins, and port-register
-skew 27.4 ps at SS. Flat timing reads setup +21.7 ps at SS and hold +4.9 ps
-at FF, and the register-file read ports +27.1 ps at worst. The tile's views
-are byte for byte those of release 1.1 before the repairs, which were built
-and released from a fresh clone of commit ``b809760``
-(signoff-relu-clean, release-relu-clean). ``make handoff``
-collects release 1.1's views, and ``make handoff-1.0`` release 1.0's.
+Release 1.1's views gave SIGNOFF PASS at both levels in their ECO
+configurations, and every own check passed on them, in one call of ``make
+signoff`` on a fresh clone of commit ``13267f0`` with an empty build folder
+(signoff-swap-clean). The tile reads setup +21.7 ps at SS and hold +5.1 ps at
+FF. The top reads setup +99.3 ps at SS and hold +4.2 ps at FF on the ECO
+tile's Liberty, hold +10.7 ps at FF across the tile pins, and port-register
+skew 32.8 ps at SS. Flat timing reads setup +21.7 ps at SS and hold +4.2 ps
+at FF, and the register-file read ports +27.1 ps at worst. The spread of the
+16 tile clock pins is 62.6 ps at SS, for which the specification gives no
+limit. ``make release`` and ``make handoff`` have not been run on that build yet. ``make handoff`` collects release 1.1's views, and
+``make handoff-1.0`` release 1.0's.
 
 Release 1.0's views: ``make signoff`` from a clean checkout gave
 SIGNOFF PASS at both levels and passed every own check, and ``make release``
@@ -484,9 +475,9 @@ hold arcs come from path searches in the tile under the SDC's own derates, as
 tables over clock and data transition, the FF view's clock-to-output arcs take
 the earliest arrival, each pin carries its range of loads, and setup arcs keep
 2.5 ps for the lumped clock pin. On the worst path of each class the views read
-0.7 to 2.8 ps worse than flat timing, in setup at SS and in hold at FF, on
-the top with the repairs (signoff-repairs-first; 0.7 to 2.9 ps on the top
-before them, flat-timing-relu). The TT view reads 0.7 to 2.5 ps worse than flat timing in
+0.7 to 2.9 ps worse than flat timing, in setup at SS and in hold at FF, on
+the top of release 1.1 (signoff-swap-clean, and the same on the top before
+its repairs in flat-timing-relu). The TT view reads 0.7 to 2.5 ps worse than flat timing in
 setup at TT. Each view holds one clock-to-output arrival, the latest in the SS
 and TT views and the earliest in the FF view, so a view used for the other
 check is optimistic on paths that leave a tile through a link output (link
@@ -511,6 +502,6 @@ path of each class (tile-views-corners):
 
 An SoC that signs these checks with the views should add that much hold or
 setup uncertainty on paths from the tile's link outputs. Release 1.1's top
-has 21.8 ps of hold at SS and 295.3 ps of setup at FF (signoff-repairs-first),
+has 21.8 ps of hold at SS and 264.5 ps of setup at FF (signoff-swap-clean),
 and flat slack of the top before the repairs was positive in all four cases
 (tile-views-corners).

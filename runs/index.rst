@@ -577,3 +577,16 @@ overflow and DRC are given once the run reaches the stage that measures them
      - -
      - -
      - -
+   * - `signoff-swap-clean <signoff-swap-clean.rst>`_
+     - cgra_tile, cgra_top
+     - make signoff with the swap-readiness mend, one call on a fresh clone of
+       13267f0 with an empty build folder: the top's new run on the patched
+       RTL, SIGNOFF PASS cgra_tile_relu (28 passed) and cgra_top_relu (31
+       passed), every own check passes
+     - +21.7, +99.3
+     - 0
+     - +5.1, +4.2
+     - 0
+     - 0 outside the stock classes
+     - 32,441, 17,364
+     - 4,376, 2,658
