@@ -445,8 +445,10 @@ tile's Liberty, hold +10.7 ps at FF across the tile pins, and port-register
 skew 32.8 ps at SS. Flat timing reads setup +21.7 ps at SS and hold +4.2 ps
 at FF, and the register-file read ports +27.1 ps at worst. The spread of the
 16 tile clock pins is 62.6 ps at SS, for which the specification gives no
-limit. ``make release`` and ``make handoff`` have not been run on that build yet. ``make handoff`` collects release 1.1's views, and
-``make handoff-1.0`` release 1.0's.
+limit. On that build ``make release`` passed the release bars at both levels, and
+``make handoff`` collected the views with a manifest that names commit
+``f822b3c`` and no open sign-off item (release-swap-clean). ``make
+handoff-1.0`` collects release 1.0's views.
 
 Release 1.0's views: ``make signoff`` from a clean checkout gave
 SIGNOFF PASS at both levels and passed every own check, and ``make release``

@@ -590,3 +590,15 @@ overflow and DRC are given once the run reaches the stage that measures them
      - 0 outside the stock classes
      - 32,441, 17,364
      - 4,376, 2,658
+   * - `release-swap-clean <release-swap-clean.rst>`_
+     - cgra_tile, cgra_top
+     - make release and make handoff on the build of signoff-swap-clean, at
+       f822b3c: SIGNOFF PASS at both levels with the release bars (29 and 32
+       passed, record checks equal), 15 views and the manifest
+     - +21.7, +99.3
+     - 0
+     - +5.1, +4.2
+     - 0
+     - 0 outside the stock classes
+     - 32,441, 17,364
+     - 4,376, 2,658
